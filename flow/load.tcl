@@ -27,6 +27,24 @@ proc load_stage {database corner} {
     set_dont_use $hold_buffers
 }
 
+# From the tree on, setup is repaired at SS and hold at both SS and FF in one
+# session. The SRAM views are typical only and serve both corners.
+proc load_corners {database} {
+    global sdc_file dont_use hold_buffers platform sram_libs
+    source $platform/liberty_suppressions.tcl
+    define_corners SS FF
+    foreach corner {SS FF} {
+        foreach lib [concat [cell_libs $corner {RVT LVT SLVT}] $sram_libs] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_db $database
+    read_constraints $sdc_file
+    source $platform/setRC.tcl
+    set_dont_use $dont_use
+    set_dont_use $hold_buffers
+}
+
 # A constraint that matches nothing only warns in OpenSTA, so any warning
 # while the SDC is read stops the stage.
 proc read_constraints {file} {

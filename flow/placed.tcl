@@ -5,6 +5,13 @@ set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 estimate_parasitics -placement
 
+# PORT BUFFERS
+# Every switching port drives or is driven by one buffer at its pin, so the
+# boundary load and drive see a known cell. The clock ports are left to the
+# tree.
+buffer_ports -inputs -outputs
+global_connect
+
 # DESIGN REPAIR
 # The fanout limit lets repair split scan_en (11,300 loads) and the reset
 # trees by clustering. Without it repair_design worked on the first large

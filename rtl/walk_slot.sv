@@ -192,6 +192,11 @@ module walk_slot
                                 | (did_matches & pasid_matches & address_matches);
     assign stale = invalidation.valid & busy & invalidation_matches;
 
+    // PRODUCED FLAG
+    // Decoded from the state register rather than kept as a flop of the next
+    // state, so the shared grants do not reach it in the same cycle.
+    assign produced = (state == S_COMPLETE) | (state == S_DONE);
+
     logic waiting;
 
     assign waiting = (state == S_LOOKUP_WAIT)
@@ -494,7 +499,6 @@ module walk_slot
             second_fill_request <= 1'b0;
             completion_request <= 1'b0;
             occupied <= 1'b0;
-            produced <= 1'b0;
             busy <= 1'b0;
             restart_count <= 2'd0;
             flushed <= '0;
@@ -873,7 +877,6 @@ module walk_slot
             second_fill_request <= (state_next == S_SECOND_FILL);
             completion_request <= (state_next == S_COMPLETE);
             occupied <= (state_next != S_IDLE);
-            produced <= (state_next == S_COMPLETE) | (state_next == S_DONE);
             busy <= (state_next != S_IDLE) & (state_next != S_COMPLETE) & (state_next != S_DONE);
         end
     end
