@@ -15,7 +15,7 @@ FLOW     := flow/settings.tcl flow/load.tcl flow/func.sdc
 LOGS     := $(OUT)/logs
 
 .DELETE_ON_ERROR:
-.PHONY: setup synth floorplan pdn scan place placed test early check-library check-floorplan check-xprop check-scan check-units model FORCE
+.PHONY: setup synth floorplan pdn scan place placed cts groute route final gds signoff test early check-library check-floorplan check-xprop check-scan check-units check-final model FORCE
 
 setup: $(LIBRARY)/cells.txt
 synth: $(OUT)/1_synth.v
@@ -24,6 +24,11 @@ pdn: $(OUT)/3_pdn.odb
 scan: $(OUT)/4_scan.odb
 place: $(OUT)/5_place.odb
 placed: $(OUT)/6_placed.odb
+cts: $(OUT)/7_cts.odb
+groute: $(OUT)/8_groute.odb
+route: $(OUT)/9_route.odb
+final: $(OUT)/10_final.odb
+gds: $(OUT)/10_final.gds
 
 # STAGE INPUT HASHES
 # A stage reruns when the content of its inputs changes, not their dates.
@@ -46,6 +51,16 @@ $(OUT)/hash/scan.md5: $(OUT)/3_pdn.odb flow/scan.tcl $(FLOW) FORCE
 $(OUT)/hash/place.md5: $(OUT)/4_scan.odb flow/place.tcl $(FLOW) FORCE
 	$(input_hash)
 $(OUT)/hash/placed.md5: $(OUT)/5_place.odb flow/placed.tcl $(FLOW) FORCE
+	$(input_hash)
+$(OUT)/hash/cts.md5: $(OUT)/6_placed.odb flow/cts.tcl $(FLOW) FORCE
+	$(input_hash)
+$(OUT)/hash/groute.md5: $(OUT)/7_cts.odb flow/groute.tcl $(FLOW) FORCE
+	$(input_hash)
+$(OUT)/hash/route.md5: $(OUT)/8_groute.odb flow/droute.tcl $(FLOW) FORCE
+	$(input_hash)
+$(OUT)/hash/final.md5: $(OUT)/9_route.odb flow/final.tcl $(FLOW) FORCE
+	$(input_hash)
+$(OUT)/hash/gds.md5: $(OUT)/10_final.odb flow/gds.sh FORCE
 	$(input_hash)
 
 # STAGES
@@ -72,6 +87,24 @@ $(OUT)/5_place.odb: $(OUT)/hash/place.md5
 $(OUT)/6_placed.odb: $(OUT)/hash/placed.md5
 	$(OPENROAD) flow/placed.tcl > $(LOGS)/6_placed.log 2>&1 || (tail -60 $(LOGS)/6_placed.log; exit 1)
 	tclsh scripts/check_library.tcl $(OUT)/6_placed.v $(LIBRARY) | tee $(OUT)/reports/library_placed.txt
+
+$(OUT)/7_cts.odb: $(OUT)/hash/cts.md5
+	$(OPENROAD) flow/cts.tcl > $(LOGS)/7_cts.log 2>&1 || (tail -60 $(LOGS)/7_cts.log; exit 1)
+	tclsh scripts/check_library.tcl $(OUT)/7_cts.v $(LIBRARY) | tee $(OUT)/reports/library_cts.txt
+
+$(OUT)/8_groute.odb: $(OUT)/hash/groute.md5
+	$(OPENROAD) flow/groute.tcl > $(LOGS)/8_groute.log 2>&1 || (tail -60 $(LOGS)/8_groute.log; exit 1)
+	tclsh scripts/check_library.tcl $(OUT)/8_groute.v $(LIBRARY) | tee $(OUT)/reports/library_groute.txt
+
+$(OUT)/9_route.odb: $(OUT)/hash/route.md5
+	$(OPENROAD) flow/droute.tcl > $(LOGS)/9_route.log 2>&1 || (tail -60 $(LOGS)/9_route.log; exit 1)
+
+$(OUT)/10_final.odb: $(OUT)/hash/final.md5
+	$(OPENROAD) flow/final.tcl > $(LOGS)/10_final.log 2>&1 || (tail -60 $(LOGS)/10_final.log; exit 1)
+	tclsh scripts/check_library.tcl $(OUT)/10_final.v $(LIBRARY) | tee $(OUT)/reports/library_final.txt
+
+$(OUT)/10_final.gds: $(OUT)/hash/gds.md5
+	bash flow/gds.sh $(OUT) > $(LOGS)/10_gds.log 2>&1 || (tail -30 $(LOGS)/10_gds.log; exit 1)
 
 # CHECKS
 check-library: $(OUT)/1_synth.v
@@ -102,3 +135,25 @@ early: $(OUT)/5_place.odb
 
 model:
 	bash model/run.sh
+
+# FULL SIGN-OFF
+# Rebuilds every stage that is out of date, runs the sign-off command on the
+# final layout and then the project's own checks. Every step runs, and the
+# target fails if any of them failed.
+signoff: $(OUT)/10_final.gds
+	@failed=0; \
+	signoff run signoff/iommu.toml -j $(THREADS) || failed=1; \
+	$(MAKE) --no-print-directory check-final || failed=1; \
+	exit $$failed
+
+check-final: $(OUT)/10_final.gds
+	@failed=0; \
+	for netlist in 1_synth 6_placed 7_cts 8_groute 10_final; do \
+	    tclsh scripts/check_library.tcl $(OUT)/$$netlist.v $(LIBRARY) || failed=1; \
+	done; \
+	bash scripts/check_xprop.sh $(OUT)/10_final.v || failed=1; \
+	bash scripts/check_scan_shift.sh $(OUT)/10_final.odb $(OUT)/reports/scan_chains.txt || failed=1; \
+	PLACED_DB=$(OUT)/10_final.odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_final_floorplan.log 2>&1 || failed=1; \
+	grep "^check_floorplan" $(LOGS)/check_final_floorplan.log || failed=1; \
+	echo "check-final: $$( [ $$failed = 0 ] && echo PASS || echo FAIL )"; \
+	exit $$failed

@@ -21,7 +21,9 @@ repair_design
 global_connect
 
 # LEGALIZATION
-detailed_placement
+# Port buffers start on their pins, and the north pins above the first-level
+# cache pair are up to 34 um from the nearest free row.
+detailed_placement -max_displacement {60 30}
 estimate_parasitics -placement
 report_tns
 report_wns

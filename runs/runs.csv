@@ -11,3 +11,4 @@ r09,0165681,placed (stopped in repair_timing),-1.281,-5080.3,,,,,88266,remove_bu
 r10,0165681,placed (stopped in repair_timing),-1.507,-5458.5,,,,,84067,RTL 14fa9a3 exported from git; remove_buffers in place; figures after repair_design; repair_timing at -0.852 after 560 iterations; early PARTIAL 5 passed; floorplan check 22 of 22
 r11,0165681,placed,-0.050,-0.234,,,,11087,90316,RTL 14fa9a3 exported from git; chains kept; 20 failing endpoints; 0 slew violations; SLVT 2.8%; clk WNS target -0.059 met
 r12,3533a6e,placed,-0.081,-0.121,,,,,89944,clean clone through make at 8 threads; RTL with 8e6124b; 3 failing endpoints all slot to slot (round-robin grant into another slot's produced flag); SLVT 2.6%; CI path 14.4 min; early PARTIAL 4 passed; floorplan check 22 of 22
+r13,1728a6b,placed,-0.012,-0.045,,,,,91616,produced flag decoded from the slot state; every port buffered; port buffers legalized within 60 x 30 um; 14 failing endpoints; SLVT 2.4%; placed stage 15.5 min at 8 threads

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/iommu/1_synth.v"
-odb = "build/iommu/6_final.odb"
-gds = "build/iommu/6_final.gds"
+odb = "build/iommu/10_final.odb"
+gds = "build/iommu/10_final.gds"
 
 # MODES
 [[mode]]
