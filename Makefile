@@ -15,7 +15,7 @@ FLOW     := flow/settings.tcl flow/load.tcl flow/func.sdc
 LOGS     := $(OUT)/logs
 
 .DELETE_ON_ERROR:
-.PHONY: setup synth floorplan pdn scan place placed cts groute route final gds signoff test early check-library check-floorplan check-xprop check-scan check-units check-final model FORCE
+.PHONY: setup synth floorplan pdn scan place placed cts groute route final gds signoff test early check-library check-floorplan check-xprop check-scan check-units check-final images model FORCE
 
 setup: $(LIBRARY)/cells.txt
 synth: $(OUT)/1_synth.v
@@ -52,9 +52,9 @@ $(OUT)/hash/place.md5: $(OUT)/4_scan.odb flow/place.tcl $(FLOW) FORCE
 	$(input_hash)
 $(OUT)/hash/placed.md5: $(OUT)/5_place.odb flow/placed.tcl $(FLOW) FORCE
 	$(input_hash)
-$(OUT)/hash/cts.md5: $(OUT)/6_placed.odb flow/cts.tcl $(FLOW) FORCE
+$(OUT)/hash/cts.md5: $(OUT)/6_placed.odb flow/cts.tcl flow/hold.tcl $(FLOW) FORCE
 	$(input_hash)
-$(OUT)/hash/groute.md5: $(OUT)/7_cts.odb flow/groute.tcl $(FLOW) FORCE
+$(OUT)/hash/groute.md5: $(OUT)/7_cts.odb flow/groute.tcl flow/hold.tcl $(FLOW) FORCE
 	$(input_hash)
 $(OUT)/hash/route.md5: $(OUT)/8_groute.odb flow/droute.tcl $(FLOW) FORCE
 	$(input_hash)
@@ -135,6 +135,14 @@ early: $(OUT)/5_place.odb
 
 model:
 	bash model/run.sh
+
+# PICTURES
+# The committed pictures in runs/ are made by this target from the final
+# database, its GDS and the global-route congestion map.
+images: $(OUT)/10_final.gds
+	DATABASE=$(OUT)/10_final.odb BOXES=$(OUT)/reports/boxes_final.txt $(OPENROAD) flow/layout_image.tcl > $(LOGS)/images.log 2>&1
+	$(PYTHON_EXE) flow/routed_image.py $(OUT)/10_final.gds $(OUT)/reports/boxes_final.txt runs/routed.png 200
+	$(PYTHON_EXE) flow/congestion_image.py $(OUT)/reports/congestion_map.csv $(OUT)/reports/boxes_final.txt runs/congestion.png 200
 
 # FULL SIGN-OFF
 # Rebuilds every stage that is out of date, runs the sign-off command on the

@@ -366,3 +366,57 @@ ends on a synchronizer's first stage. Chains are stitched by location by an
 odb script after global placement, since ``scan_replace`` is not usable on
 ASAP7. The ASAP7 scan flop has only an inverted output, so chains invert
 between cells.
+
+Clock tree
+----------
+
+Each clock has one tree from its port. The 21 clock gates (one for each walk
+slot and nine in the caches) are sinks of the ``clk`` tree and roots of
+their own subtrees, which the tree builder balances against the ungated
+registers. Leaves are clusters of at most 16 sinks within 20 um, driven by
+RVT buffers from BUFx4 to BUFx12, with a BUFx12 at the root. Clock wires are
+estimated on M5 (about 19 ohm/um) rather than at the platform's 51 ohm/um,
+and the tree is routed on M4 to M7.
+
+The SRAM clock pins are taken off the net before the tree is built. The tree
+builder would otherwise put the eight macros on a tree of their own, clocked
+well ahead of the registers that feed them. Each SRAM then gets a BUFx8 of
+its own beside its clock pin, driven from the parent net of the nearest
+register leaf, so it is clocked with the registers around it and its pin
+load does not slow that leaf.
+
+We aim at the kit's clock pin slew of 60 ps at the typical corner, which
+sign-off checks. Leaf clusters of 24 sinks within 40 um left 267 clock pins
+over it at placement estimates. The constraints set no clock-path slew
+limit, so the flow relies on sign-off's measurement.
+
+The constraints are read again once the tree is built, so that the port
+budgets count from the mean clock arrival at the registers. Setup is then
+repaired at SS with ``scan_en`` held low, as in the functional mode, and hold
+at SS and FF together with ``scan_en`` free, so that the shift paths are
+repaired as well. The hold buffers (HB cells) are freed for this step only.
+Hold repair runs in rounds and stops when a round gains less than 1 ps,
+because ``repair_timing`` otherwise keeps adding buffers on endpoints that it
+cannot mend.
+
+Routing and finishing
+---------------------
+
+Signals may use M1 to M7. M1 carries the cell pins and rails, so the router
+starts on M2. Global routing uses a capacity adjustment of 0.25 on every
+layer and 0.5 on M2, and is followed by repair on the routed parasitics and
+incremental rerouting. Detailed routing runs on the saved guides. ASAP7's
+technology LEF has no antenna rules, so no diodes are inserted. After
+routing every row is closed with plain filler cells. Decap cells carry M1
+shapes that could meet the routed wires, so none are added after routing.
+
+The GDS is streamed with KLayout from the final DEF and the kit's cell
+layouts, with the platform's layer map. The kit has no layout for the SRAMs,
+so they stay empty cells that sign-off treats as black boxes.
+
+Every stage writes its database, and make reruns a stage when the content of
+one of its inputs changes: ``7_cts``, ``8_groute``, ``9_route`` and
+``10_final``, then ``10_final.gds``.
+
+The block is one flat level, so there is no flat timing across a hierarchy to
+run. Sign-off's timing already reads the whole layout.
