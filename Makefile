@@ -142,7 +142,7 @@ model:
 images: $(OUT)/10_final.gds
 	DATABASE=$(OUT)/10_final.odb BOXES=$(OUT)/reports/boxes_final.txt $(OPENROAD) flow/layout_image.tcl > $(LOGS)/images.log 2>&1
 	$(PYTHON_EXE) flow/routed_image.py $(OUT)/10_final.gds $(OUT)/reports/boxes_final.txt runs/routed.png 200
-	$(PYTHON_EXE) flow/congestion_image.py $(OUT)/reports/congestion_map.csv $(OUT)/reports/boxes_final.txt runs/congestion.png 200
+	$(PYTHON_EXE) flow/congestion_image.py $(OUT)/reports/congestion.rpt $(OUT)/reports/boxes_final.txt runs/congestion.png 200
 
 # FULL SIGN-OFF
 # Rebuilds every stage that is out of date, runs the sign-off command on the

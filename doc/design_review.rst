@@ -109,7 +109,10 @@ testbench), model or flow run that covers it.
        on M5 and M7 over the macros, the two bands kept free of other logic
      - Placement pictures with and without the slot fence (runs/, record
        r04). At the fixed outline the column no longer meets the keep-outs.
-       The global-route congestion map is not made yet
+       The global-route congestion map of the clock tree database (record
+       r14) shows the worst overflow over the cache column between 140 and
+       230 um, mostly on the vertical layers, so the finding stands as a
+       routing risk of the centre band
 
 Second review
 -------------

@@ -12,3 +12,5 @@ r10,0165681,placed (stopped in repair_timing),-1.507,-5458.5,,,,,84067,RTL 14fa9
 r11,0165681,placed,-0.050,-0.234,,,,11087,90316,RTL 14fa9a3 exported from git; chains kept; 20 failing endpoints; 0 slew violations; SLVT 2.8%; clk WNS target -0.059 met
 r12,3533a6e,placed,-0.081,-0.121,,,,,89944,clean clone through make at 8 threads; RTL with 8e6124b; 3 failing endpoints all slot to slot (round-robin grant into another slot's produced flag); SLVT 2.6%; CI path 14.4 min; early PARTIAL 4 passed; floorplan check 22 of 22
 r13,1728a6b,placed,-0.012,-0.045,,,,,91616,produced flag decoded from the slot state; every port buffered; port buffers legalized within 60 x 30 um; 14 failing endpoints; SLVT 2.4%; placed stage 15.5 min at 8 threads
+r14,cdd36c3,groute (stopped without convergence),-0.143,-13.954,0.004,not converged,,20713,95808,clock tree with SRAM leaves; hold in rounds (2642 buffers); global route stopped after about 40 min of extra iterations; centre bins 55-87% cell area; routability placement at density 0.60 left 13.6% of tiles overflowing
+r15,cdd36c3,place (stopped),,,,,,,,routability-driven placement at density 0.50; trial-route congestion 1.74 then 1.46 at best; HPWL 1615399 um (+40%); reverted
