@@ -1,0 +1,80 @@
+source flow/load.tcl
+
+set ::clock_tree_built 1
+load_corners $out/7_cts.odb
+set block [ord::get_db_block]
+
+# ROUTING LAYERS
+# Signals may use M1 to M7. M1 carries the cell pins and rails, so the router
+# starts on M2. The clock stays on M4 to M7.
+set_routing_layers -signal M2-M7 -clock [join $clock_layers -]
+
+# CAPACITY
+# The strip is four times as tall as it is wide, so its traffic runs along
+# it. With the platform's 0.25 on every layer the vertical layers overflowed
+# in the band between 140 and 230 um (M3 67% used on average, overflow on
+# M3, M5 and M7 six times that of the horizontal layers), while M4 and M6
+# stayed under half full. The vertical layers keep only 0.05 in reserve.
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M6 0.25
+set_global_routing_layer_adjustment M3 0.05
+set_global_routing_layer_adjustment M5 0.05
+set_global_routing_layer_adjustment M7 0.05
+
+# GLOBAL ROUTE
+# Each extra congestion iteration takes about a minute at this size, so the
+# router gets 10. Overflow left after them is counted from the report and
+# printed, and the map of the report goes to the run records.
+pin_access
+global_route -congestion_iterations 10 -verbose -allow_congestion \
+    -congestion_report_file $out/reports/congestion.rpt
+set overflow 0
+if {[file exists $out/reports/congestion.rpt]} {
+    set channel [open $out/reports/congestion.rpt]
+    set overflow [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+}
+puts "groute: $overflow overflowing routing cells"
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -min
+
+# REPAIR
+# Wire estimates from the routes replace those from placement. Changed nets
+# are routed again incrementally.
+global_route -start_incremental
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -repair_tns 50 -max_passes 5 -max_iterations 1000
+unset_case_analysis [get_ports scan_en]
+unset_dont_use $hold_buffers
+source flow/hold.tcl
+repair_hold_rounds 10
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+
+# REPORTS
+set report $out/reports/groute_timing.txt
+report_design_area
+report_tns
+report_wns
+report_worst_slack -min
+sta::redirect_file_begin $report
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_clock_skew
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 10 -format summary
+report_checks -path_delay min -group_path_count 10 -format summary
+report_checks -path_delay max -fields {fanout cap slew} -digits 1
+sta::redirect_file_end
+
+write_db $out/8_groute.odb
+write_verilog $out/8_groute.v

@@ -10,35 +10,36 @@ one AXI4 master. Registers are APB3. Eight SRAM macros hold the caches.
 
 <img src="runs/placed.png" alt="placed layout" height="400">
 
-The picture is the placed block (run r11): cache macros on the west edge,
+The picture is a placed block (run r11): cache macros on the west edge,
 paging-cache pairs at the north-east and south-east corners, walk slots in
 orange between them.
 
-The design is **not signed off**. It has been taken through placement with
-scan flops and clock gates. Placed timing met its target on an earlier RTL
-(r11) and misses it by 22 ps on the head (r12). Clock tree, hold, routing,
-GDS and the whole sign-off run are still to come.
+The design is **not signed off**. It has been taken through placement and
+the clock tree with scan flops and clock gates, and placed timing meets its
+target on the head (run r13). Global routing does not converge yet: the
+vertical layers overflow in the band between 140 and 230 um, worst over the
+cache column (runs r14 and r16). There is no routed database, GDS or whole
+sign-off run yet.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Testbench, twelve runs on the RTL | all pass | 12 of 12 | `make test` |
-| Mutants caught, all and control | 85% and 70% | 93.3% and 80% (28 of 30, 16 of 20) | `make test` on the RTL and bench of the head |
-| Coverage of lines and branches | 90% | 99.3% and 97.8% | `make test` on the RTL and bench of the head |
+| Testbench, twelve runs on the RTL | all pass | 12 of 12 | `make test` at 2b7a003 |
+| Mutants caught, all and control | 85% and 70% | 93.3% and 80% (28 of 30, 16 of 20) | `make test` at 2b7a003 |
+| Coverage of lines and branches | 90% | 99.3% and 97.8% | `make test` at 2b7a003 |
 | Translation interval times walk slots | at most 64 | 5.10 x 12 = 61.2 | bench `+test=workload` |
-| Cells (estimate) | about 50,000 | 84,067 after synthesis, 90,316 placed, at 12 slots, the allowed count nearest the estimate | run r11 |
-| Removed cells in any netlist | 0 | 0 (synthesis, placed) | `make check-library` |
-| SLVT share | at most 25% | 2.8% after placed repair | run r11 |
-| Utilization at start | 53% | 53% of a 95.58 x 382.32 um core, 4:1 | `make check-floorplan` |
-| Placed setup WNS at SS, func, ideal clocks | -59 ps or better | -81.3 ps, TNS -0.12 ns, 3 endpoints on the head (r12); -49.6 ps on RTL 14fa9a3 (r11) | runs r11, r12 |
-| Hold, clock tree, routing, DRC, LVS, IR drop | see signoff/iommu.limits.toml | not run yet | |
+| Cells (estimate) | about 50,000 | 84,067 after synthesis, 91,616 placed, 95,808 after the tree, at 12 slots, the allowed count nearest the estimate | runs r13, r14 |
+| Removed cells in any netlist | 0 | 0 (synthesis, placed, tree) | runs r13, r14 |
+| SLVT share | at most 25% | 2.4% placed, 2.5% after the tree | runs r13, r14 |
+| Utilization at start | 53% | 52.60% of a 95.58 x 382.32 um core, 4:1 | `make check-floorplan`, run r13 |
+| Placed setup WNS at SS, func, ideal clocks | -59 ps or better | -11.9 ps, TNS -0.045 ns, 14 endpoints | run r13 |
+| Setup and hold after the tree, placement parasitics | 0 | setup -143 ps on the `axi_awready` paths after hold legalization; hold +3.8 ps | run r14 |
+| Global route overflow | 0 | 153,367 tracks with 0.25 reserve on every layer (82% vertical) | run r14 |
+| Routing, DRC, LVS, IR drop, sign-off timing | see signoff/iommu.limits.toml | not run yet | |
 
-Run r11 placed the RTL of commit 14fa9a3 outside make at 4 threads. Run r12
-placed the head from a clean clone through make at 8 threads, and its three
-failing paths run from one slot's read request through the shared
-round-robin grant into another slot's state. Every run is in runs/runs.csv,
-with a record for each run that decided something.
+Every run is in runs/runs.csv, with a record for each run that decided
+something.
 
 ## Status
 
@@ -51,18 +52,25 @@ Closed so far:
   model, written from the specification. Every review finding that a bench
   run can cover is named at its run.
 - Reduced library, library check, constraints for the func and scan modes,
-  floorplan, power grid, scan insertion by odb script (eight chains), global
-  placement. `signoff run --early` on the placed database passes lock, sdc,
-  constrained, exceptions and taps.
+  floorplan, power grid, scan insertion by odb script (eight chains),
+  placement and placed repair within the timing target. `signoff run
+  --early` on the placed database passes lock, sdc, constrained, exceptions
+  and taps.
+- Clock tree stage: SRAM clocks on register leaves, setup and two-corner hold
+  repair (run r14).
 - Own checks: floorplan and scan targets, library, four-state reset
   simulation on RTL and netlists, scan shift through every chain.
 
 Open:
 
-- Placed timing on the head: -81.3 ps against -59 ps, three slot-to-slot
-  paths through the round-robin grant (run r12).
-- Clock tree, hold, routing, GDS, the whole `signoff run` in both modes,
-  and RTL freeze.
+- Global routing: the vertical layers overflow in the centre band. Neither a
+  lower placement density nor routability-driven placement helped (run
+  r15). Run r16 tries 0.05 of reserve on the vertical layers.
+- Setup after the tree: hold buffers and their legalization cost 143 ps on
+  the `axi_awready` paths.
+- Detailed routing, fill, GDS, the whole `signoff run` in both modes, and
+  RTL freeze. The stages (`make route final gds`) and `make signoff` are
+  written but have not run to the end.
 - The four-state check reads the RTL through Yosys, because Icarus cannot
   compile some of its constructs. The scan shift check has run only on the
   netlist before the clock tree.
@@ -76,6 +84,8 @@ Open:
 | `make synth floorplan pdn scan place` | Flow through global placement |
 | `make early` | `signoff run --early` on the placed database |
 | `make placed` | Detailed placement and repair, timing at SS |
+| `make cts groute route final gds` | Clock tree, global and detailed routing, fill, GDS |
+| `make signoff` | Every stage to GDS, the whole `signoff run`, then the own checks on the final layout |
 | `make check-floorplan check-library` | Floorplan, scan and library targets |
 | `make check-xprop check-scan check-units` | Four-state reset check, scan shift, unit checks |
 | `make model` | Protocol models in rumur (outside CI, about 5 minutes) |
