@@ -403,9 +403,17 @@ Routing and finishing
 ---------------------
 
 Signals may use M1 to M7. M1 carries the cell pins and rails, so the router
-starts on M2. Global routing uses a capacity adjustment of 0.25 on every
-layer and 0.5 on M2, and is followed by repair on the routed parasitics and
-incremental rerouting. Detailed routing runs on the saved guides. ASAP7's
+starts on M2. The strip is four times as tall as it is wide, so most of its
+traffic runs along it on the vertical layers (M3, M5 and M7). With the
+platform's reserve of 0.25 on every layer, 82% of the global router's
+overflow was vertical, in the band between 140 and 230 um where the intake,
+the AXI logic and the mid-height register stages meet, and worst over the
+cache column, which only M5 to M7 can cross. The vertical layers therefore
+keep 0.05 in reserve and the horizontal ones 0.25. Global routing is
+followed by repair on the routed parasitics and incremental rerouting.
+Detailed routing runs on the saved guides, for at most ten iterations.
+Whether the centre band can be routed at the fixed outline is still open:
+no global route has reached zero overflow so far. ASAP7's
 technology LEF has no antenna rules, so no diodes are inserted. After
 routing every row is closed with plain filler cells. Decap cells carry M1
 shapes that could meet the routed wires, so none are added after routing.

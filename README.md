@@ -72,8 +72,9 @@ Open:
   RTL freeze. The stages (`make route final gds`) and `make signoff` are
   written but have not run to the end.
 - The four-state check reads the RTL through Yosys, because Icarus cannot
-  compile some of its constructs. The scan shift check has run only on the
-  netlist before the clock tree.
+  compile some of its constructs. The four-state and scan shift checks have
+  run on the clock tree database of r14 (both pass, the shift through all
+  eight chains in 375 s), not yet on a routed one.
 
 ## Using it
 
