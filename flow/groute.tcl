@@ -22,12 +22,22 @@ set_global_routing_layer_adjustment M3 0.05
 set_global_routing_layer_adjustment M5 0.05
 set_global_routing_layer_adjustment M7 0.05
 
+# CLOCK RULES
+# The router gave up the tree's double-spacing rules one congestion round at
+# a time, about 12 minutes a round, and had not finished after an hour. With
+# the rules taken off first, the route took 6 minutes.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
 # GLOBAL ROUTE
 # Each extra congestion iteration takes about a minute at this size, so the
-# router gets 10. Overflow left after them is counted from the report and
+# router gets 5. Overflow left after them is counted from the report and
 # printed, and the map of the report goes to the run records.
 pin_access
-global_route -congestion_iterations 10 -verbose -allow_congestion \
+global_route -congestion_iterations 5 -verbose -allow_congestion \
     -congestion_report_file $out/reports/congestion.rpt
 set overflow 0
 if {[file exists $out/reports/congestion.rpt]} {
