@@ -17,8 +17,9 @@ orange between them.
 The design is **not signed off**. It has been taken through placement and
 the clock tree with scan flops and clock gates, and placed timing meets its
 target on the head (run r13). Global routing does not converge yet: the
-vertical layers overflow in the band between 140 and 230 um, worst over the
-cache column (runs r14 and r16). There is no routed database, GDS or whole
+vertical layers overflow in a band across the strip between 160 and 220 um,
+where the intake, the AXI logic and the mid-height register stages meet
+(runs r14 and r16). There is no clean routed database, GDS or whole
 sign-off run yet.
 
 ## Targets and results
@@ -35,7 +36,7 @@ sign-off run yet.
 | Utilization at start | 53% | 52.60% of a 95.58 x 382.32 um core, 4:1 | `make check-floorplan`, run r13 |
 | Placed setup WNS at SS, func, ideal clocks | -59 ps or better | -11.9 ps, TNS -0.045 ns, 14 endpoints | run r13 |
 | Setup and hold after the tree, placement parasitics | 0 | setup -143 ps on the `axi_awready` paths after hold legalization; hold +3.8 ps | run r14 |
-| Global route overflow | 0 | 153,367 tracks with 0.25 reserve on every layer (82% vertical) | run r14 |
+| Global route overflow | 0 | 153,367 tracks with 0.25 reserve on every layer (82% vertical, r14); 18,012 tracks with 0.05 reserve on the vertical layers and no clock spacing rules, in the band from 160 to 220 um (r16) | runs r14, r16 |
 | Routing, DRC, LVS, IR drop, sign-off timing | see signoff/iommu.limits.toml | not run yet | |
 
 Every run is in runs/runs.csv, with a record for each run that decided
@@ -63,9 +64,12 @@ Closed so far:
 
 Open:
 
-- Global routing: the vertical layers overflow in the centre band. Neither a
-  lower placement density nor routability-driven placement helped (run
-  r15). Run r16 tries 0.05 of reserve on the vertical layers.
+- Global routing: the vertical layers overflow in the centre band (18,012
+  tracks in run r16). Neither a lower placement density nor
+  routability-driven placement helped (run r15). The band is where the
+  floorplan gathers the hub logic, so the next step is to spread it along
+  the strip (the root-complex pin windows, the AXI pin span and the
+  mid-height register stages), not more router effort.
 - Setup after the tree: hold buffers and their legalization cost 143 ps on
   the `axi_awready` paths.
 - Detailed routing, fill, GDS, the whole `signoff run` in both modes, and
