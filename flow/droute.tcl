@@ -10,8 +10,6 @@ set block [ord::get_db_block]
 # it has rather than running the default 64.
 set_routing_layers -signal M2-M7 -clock [join $clock_layers -]
 detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
     -output_drc $out/reports/route_drc.rpt \
     -drc_report_iter_step 10 \
     -or_seed 1 \

@@ -15,3 +15,4 @@ r13,1728a6b,placed,-0.012,-0.045,,,,,91616,produced flag decoded from the slot s
 r14,cdd36c3,groute (stopped without convergence),-0.143,-13.954,0.004,not converged,,20713,95808,clock tree with SRAM leaves; hold in rounds (2642 buffers); global route stopped after about 40 min of extra iterations; centre bins 55-87% cell area; routability placement at density 0.60 left 13.6% of tiles overflowing
 r15,cdd36c3,place (stopped),,,,,,,,routability-driven placement at density 0.50; trial-route congestion 1.74 then 1.46 at best; HPWL 1615399 um (+40%); reverted
 r16,4129e94,groute (probe),,,,18012,,,95808,r14 tree database; reserve 0.05 vertical and 0.25 horizontal; clock non-default rules removed; 5 extra iterations in 6 min; overflow in the band 160-220 um; the stage run with the rules kept was stopped after an hour of rounds
+r17,b5fc054,route (stopped by DRT-0255),,,,18012,149355,,95808,detailed route of the r16 probe at 12 threads; first iteration at 70% after 26 min with 149355 violations and 31 GB; DRT-0255 on 18 paging-cache macro data pins

@@ -37,7 +37,8 @@ sign-off run yet.
 | Placed setup WNS at SS, func, ideal clocks | -59 ps or better | -11.9 ps, TNS -0.045 ns, 14 endpoints | run r13 |
 | Setup and hold after the tree, placement parasitics | 0 | setup -143 ps on the `axi_awready` paths after hold legalization; hold +3.8 ps | run r14 |
 | Global route overflow | 0 | 153,367 tracks with 0.25 reserve on every layer (82% vertical, r14); 18,012 tracks with 0.05 reserve on the vertical layers and no clock spacing rules, in the band from 160 to 220 um (r16) | runs r14, r16 |
-| Routing, DRC, LVS, IR drop, sign-off timing | see signoff/iommu.limits.toml | not run yet | |
+| Detailed route | no violation | trial on the overflowing r16 route stopped in its first iteration: 149,355 violations at 70%, then DRT-0255 on 18 paging-cache macro data pins | run r17 |
+| DRC, LVS, IR drop, sign-off timing | see signoff/iommu.limits.toml | not run yet | |
 
 Every run is in runs/runs.csv, with a record for each run that decided
 something.
@@ -69,7 +70,9 @@ Open:
   routability-driven placement helped (run r15). The band is where the
   floorplan gathers the hub logic, so the next step is to spread it along
   the strip (the root-complex pin windows, the AXI pin span and the
-  mid-height register stages), not more router effort.
+  mid-height register stages), not more router effort. A detailed route
+  trial on that global route stopped on macro pins that had no way out in
+  front of the paging-cache pairs (run r17).
 - Setup after the tree: hold buffers and their legalization cost 143 ps on
   the `axi_awready` paths.
 - Detailed routing, fill, GDS, the whole `signoff run` in both modes, and
