@@ -40,6 +40,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Flops become SDFH and the eight chains are stitched by an odb script after the power grid. The RTL ties scan_out low until then."
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]",
+    "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]"]
+reason = "Every AXI transfer is one aligned 32-byte beat, so address bits 4:0 are always zero."
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "Register accesses are 32 bits wide and the byte offset in apb_paddr bits 1:0 is ignored."
+
+[[allow]]
+what = "unread_input"
+names = ["rc_req_iova[0]", "rc_req_iova[1]", "rc_req_iova[2]", "rc_req_iova[3]", "rc_req_iova[4]", "rc_req_iova[5]", "rc_req_iova[6]", "rc_req_iova[7]", "rc_req_iova[8]", "rc_req_iova[9]", "rc_req_iova[10]", "rc_req_iova[11]"]
+reason = "A completion returns the page, so the 4 KiB page offset of the IOVA is not used."
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
@@ -52,12 +69,6 @@ scheme = "reset"
 from = ["presetn"]
 modes = ["func"]
 reason = "Asynchronous APB reset, taken into the pclk domain by u_apb_reset_sync."
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["scan"]
-reason = "In shift every synchronizer stage takes SI, so the raw resets reach no register and only gate the outputs."
 
 [[crossing]]
 scheme = "synchroniser"
