@@ -1,0 +1,143 @@
+Own checks on bad inputs
+========================
+
+The project's own sign-off checks (library, four-state reset, scan shift and
+floorplan) must be seen to fail on an input with a real fault before their
+passes count. We made one faulty copy of a good input for each check, ran the
+check on it, and ran it again on the good input. Every fault failed its check
+with a line that names it, and every good input passed.
+
+The good inputs are the clock tree database of run r14 and its netlist
+(``7_cts.odb`` and ``7_cts.v``). The floorplan check also reads the scan
+database for the start utilization and the synchronizer list of the same
+synthesis, and the scan shift check reads the scan insertion report. Those
+three came from the latest scan stage in the build folder, whose chains have
+the same lengths and end flops as the chains traced in r14. The library check
+also passed on the synthesis and placed netlists (84,233 and 91,616 cells,
+SLVT 0.0% and 2.4%), but its faults were made on the tree netlist only.
+
+Faults
+------
+
+Each fault is made by a generator in ``tests/cases/bad_inputs``, and
+``run.sh GOOD_DIR`` makes them all, runs every check on the good and the bad
+input and fails unless each good input passes and each bad one fails with the
+expected lines. Every bad input is compared with its good one first, so a
+generator that missed its target stops the run. The four-state and scan shift
+checks run from a tree of links under the work folder, so their scratch files
+in ``build/dft`` stay apart from those of a normal run.
+
+- Removed cell: the first ``INVx1_ASAP7_75t_L`` is changed to
+  ``INVxp33_ASAP7_75t_L``, as a repair step sizing down into the removed
+  drives would leave it.
+- SLVT share: every third LVT instance is changed to its SLVT twin, as an
+  unlimited Vt swap in repair would leave it (25,303 instances).
+- Reset cut: the D pin of the intake phase flop (``phase$_SDFF_PN0_``) is tied
+  to its own QN, which is the toggle flop that synthesis makes when the reset
+  term is lost.
+- Chain skip: on chain 3, the SI pin of flop 801 is moved to the net that feeds
+  flop 800, so flop 800 is bypassed and its input net forks to two SI pins.
+- Macro turned: the context entry macro (``fakeram_256x64``) is set to R0 in
+  place, so its pins face the west edge.
+- Pin moved: the ``rc_req_valid`` pin is placed on the east edge at half
+  height, on its own layer (M4).
+
+Results
+-------
+
+The table is from one run of ``run.sh`` on the r14 inputs, which took 20
+minutes and ended with ``bad_inputs: PASS``. The checks ran unchanged, with
+the bad copies under ``build/badinput``. OpenROAD ran with 4 threads, and the
+scan shift check uses its own 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Input
+     - What the check printed
+     - Exit
+   * - check_library.tcl
+     - tree netlist, good
+     - ``check_library: PASS`` (95,808 cells, SLVT 2.5%)
+     - 0
+   * - check_library.tcl
+     - removed cell
+     - ``not in the reduced library: INVxp33_ASAP7_75t_L 1``,
+       ``check_library: FAIL 1 cells outside the reduced library``
+     - 1
+   * - check_library.tcl
+     - SLVT share
+     - ``check_library: FAIL SLVT share 28.9% over 25%``
+     - 1
+   * - check_xprop.sh
+     - tree netlist, good
+     - ``PASS rtl``, ``PASS 7_cts``, ``check_xprop: 2 passed, 0 failed``
+     - 0
+   * - check_xprop.sh
+     - reset cut
+     - ``XPROP unknown rc_req_ready = x at 63.504 ns``,
+       ``XPROP FAIL 598 unknown of 600 samples``,
+       ``check_xprop: 1 passed, 1 failed``
+     - 1
+   * - check_scan_shift.sh
+     - tree database, good
+     - ``SCAN PASS 8 chains`` (shift 451 s), ``check_scan_shift: PASS``
+     - 0
+   * - check_scan_shift.sh
+     - chain skip
+     - ``chain 3: broken, fork at net ... to 2 scan inputs``,
+       ``chain 3: inserted 1618 flops, traced 799 (broken)``,
+       ``SCAN chain 3 ... mismatches 56 early 1``,
+       ``check_scan_shift: FAIL 3 problems``
+     - 1
+   * - check_floorplan.tcl
+     - tree database, good
+     - ``check_floorplan: 22 checks, 0 missed``
+     - 0
+   * - check_floorplan.tcl
+     - macro turned
+     - ``check_floorplan MISS cache column``,
+       ``check_floorplan: 22 checks, 1 missed``
+     - 1
+   * - check_floorplan.tcl
+     - pin moved
+     - ``check_floorplan MISS pin sides and layers 1221 ports, 1 misplaced
+       {rc_req_valid on M4 at 97.66,195.48}``
+     - 1
+   * - check_floorplan.tcl
+     - chain skip
+     - ``check_floorplan MISS scan chain 3 799 flops on clk``,
+       ``check_floorplan MISS flops on chains 10644 of 11463 scan flops``
+     - 1
+
+The runner itself was seen to fail. Given a good folder whose netlist held the
+removed cell, it reported all three library cases as wrong and exited with 1.
+``cut_reset.tcl`` given an empty file stops with ``no instance`` and exit 1.
+
+Findings
+--------
+
+No check passed a fault. Three weaknesses in the messages were seen, and the
+scripts were left as they are:
+
+- The fork message of ``check_scan_shift.tcl`` names the wrong net. The two SI
+  pins sit on ``u_walker.slot[6].u_slot/_0468_``, but the message names
+  ``_1018_``, the output of a functional buffer on that net. The search loop
+  in ``next_on_chain`` reuses the variable that holds the start net, so the
+  message shows the last net visited.
+- The cache column and paging-cache pair lines of ``check_floorplan.tcl``
+  print the target orientation and pin side (``west edge, MY, pins east``)
+  whether they pass or miss, so a miss does not say which macro is wrong or
+  how.
+- ``check_library.tcl`` stops at the removed cells, so a netlist that also
+  exceeds the SLVT share shows the share only in its counts and not as a
+  failure.
+
+Not run
+-------
+
+- ``make check-final`` as a whole, because there is no final database yet.
+  Each of its checks was run on the tree database instead.
+- Bad copies of the synthesis, placed and global-route netlists. The library
+  check reads every netlist through the same code.

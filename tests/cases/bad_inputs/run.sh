@@ -1,0 +1,173 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+if [ $# -lt 1 ] || [ ! -d "$1" ]; then
+    echo "usage: run.sh GOOD_DIR [library|xprop|scan|floorplan ...]" >&2
+    exit 2
+fi
+good=$(cd "$1" && pwd)
+shift
+
+cd "$(dirname "$0")/../../.."
+repository=$PWD
+generators=$repository/tests/cases/bad_inputs
+cases=${*:-library xprop scan floorplan}
+stage=${STAGE:-7_cts}
+work=${WORK:-build/badinput}
+[[ $work = /* ]] || work=$repository/$work
+library=${LIBRARY:-build/lib}
+export TMPDIR=/tmp
+
+for file in "$stage.v" "$stage.odb" 4_scan.odb 1_synth.synchronizers.txt reports/scan_chains.txt; do
+    if [ ! -s "$good/$file" ]; then
+        echo "bad_inputs: FAIL no $good/$file"
+        exit 1
+    fi
+done
+
+# LINKED TREE
+# The four-state and scan shift checks keep their scratch files in build/dft
+# beside the scripts. They run from a tree of links under the work folder, so
+# they never overwrite the files of a normal run.
+mkdir -p "$work/tree/build" "$work/logs"
+for item in scripts tests rtl design.json; do
+    ln -sfn "$repository/$item" "$work/tree/$item"
+done
+tree=$work/tree/scripts
+
+failures=0
+results=()
+
+# name, expected result (pass or fail), every line pattern that the log must
+# hold, then -- and the command
+run_check() {
+    local name=$1 expected=$2
+    shift 2
+    local patterns=()
+    while [ "$1" != -- ]; do
+        patterns+=("$1")
+        shift
+    done
+    shift
+    local log=$work/logs/$name.log
+    local start=$SECONDS
+
+    "$@" > "$log" 2>&1
+    local status=$?
+    local problems=()
+    if [ "$expected" = pass ] && [ $status != 0 ]; then
+        problems+=("good input failed")
+    elif [ "$expected" = fail ] && [ $status = 0 ]; then
+        problems+=("fault passed")
+    fi
+    for pattern in "${patterns[@]}"; do
+        grep -Eq -- "$pattern" "$log" || problems+=("no line matches '$pattern'")
+    done
+    local verdict=ok
+    if [ ${#problems[@]} -gt 0 ]; then
+        verdict="WRONG:$(printf " %s." "${problems[@]}")"
+        failures=$((failures + 1))
+    fi
+    results+=("$(printf "%-22s exit %-3s %5d s  %s" "$name" "$status" $((SECONDS - start)) "$verdict")")
+    echo "${results[-1]}"
+    for pattern in "${patterns[@]}"; do
+        grep -E -m 2 -- "$pattern" "$log" | sed 's/^/    /'
+    done
+}
+
+# A generator that leaves its input unchanged would make a fault case pass
+# for the wrong reason, so every bad input is compared with its good one.
+changed() {
+    if cmp -s "$1" "$2"; then
+        echo "bad_inputs: FAIL $2 is identical to $1"
+        exit 1
+    fi
+}
+
+declare -A made
+odb_fault() {
+    local fault=$1
+    [ -z "${made[$fault]:-}" ] || return 0
+    rm -f "$work/$fault.odb"
+    GOOD_DB=$good/$stage.odb BAD_DB=$work/$fault.odb openroad -threads 4 -no_splash -exit \
+        "$generators/$fault.tcl" > "$work/logs/make_$fault.log" 2>&1
+    local status=$?
+    grep "^$fault:" "$work/logs/make_$fault.log"
+    if [ $status != 0 ] || [ ! -s "$work/$fault.odb" ]; then
+        tail -5 "$work/logs/make_$fault.log"
+        echo "bad_inputs: FAIL $fault.tcl wrote no database"
+        exit 1
+    fi
+    changed "$good/$stage.odb" "$work/$fault.odb"
+    made[$fault]=1
+}
+
+for case_name in $cases; do
+    case $case_name in
+        library)
+            sed '0,/ INVx1_ASAP7_75t_L /s// INVxp33_ASAP7_75t_L /' "$good/$stage.v" > "$work/removed_cell.v"
+            changed "$good/$stage.v" "$work/removed_cell.v"
+            awk '/^ [A-Za-z0-9]+_ASAP7_75t_L / && ++count % 3 == 0 { sub(/_ASAP7_75t_L /, "_ASAP7_75t_SL ") } { print }' \
+                "$good/$stage.v" > "$work/slvt_share.v"
+            changed "$good/$stage.v" "$work/slvt_share.v"
+
+            run_check library_good pass "^check_library: PASS" -- \
+                tclsh scripts/check_library.tcl "$good/$stage.v" "$library"
+            run_check library_removed fail "not in the reduced library: INVxp33_ASAP7_75t_L 1" \
+                "^check_library: FAIL 1 cells outside the reduced library" -- \
+                tclsh scripts/check_library.tcl "$work/removed_cell.v" "$library"
+            run_check library_slvt fail "^check_library: FAIL SLVT share" -- \
+                tclsh scripts/check_library.tcl "$work/slvt_share.v" "$library"
+            ;;
+
+        xprop)
+            tclsh "$generators/cut_reset.tcl" "$good/$stage.v" "$work/cut_reset.v" || exit 1
+            changed "$good/$stage.v" "$work/cut_reset.v"
+
+            run_check xprop_good pass "^PASS rtl" "^PASS $stage" "^check_xprop: 2 passed, 0 failed" -- \
+                bash "$tree/check_xprop.sh" "$good/$stage.v"
+            run_check xprop_cut_reset fail "^XPROP unknown rc_req_ready" "^FAIL cut_reset" \
+                "^check_xprop: 1 passed, 1 failed" -- \
+                bash "$tree/check_xprop.sh" "$work/cut_reset.v"
+            ;;
+
+        scan)
+            odb_fault skip_flop
+
+            run_check scan_good pass "^SCAN PASS 8 chains" "^check_scan_shift: PASS" -- \
+                bash "$tree/check_scan_shift.sh" "$good/$stage.odb" "$good/reports/scan_chains.txt"
+            run_check scan_skip_flop fail "^chain 3: broken" "^SCAN chain 3 .*mismatches [1-9]" \
+                "^check_scan_shift: FAIL" -- \
+                bash "$tree/check_scan_shift.sh" "$work/skip_flop.odb" "$good/reports/scan_chains.txt"
+            ;;
+
+        floorplan)
+            odb_fault turn_macro
+            odb_fault move_pin
+            odb_fault skip_flop
+
+            run_check floorplan_good pass "^check_floorplan: [0-9]+ checks, 0 missed" -- \
+                env OUT="$good" PLACED_DB="$good/$stage.odb" openroad -threads 4 -no_splash -exit scripts/check_floorplan.tcl
+            run_check floorplan_turn_macro fail "^check_floorplan MISS +cache column" "1 missed" -- \
+                env OUT="$good" PLACED_DB="$work/turn_macro.odb" openroad -threads 4 -no_splash -exit scripts/check_floorplan.tcl
+            run_check floorplan_move_pin fail "^check_floorplan MISS +pin sides and layers .*rc_req_valid" "1 missed" -- \
+                env OUT="$good" PLACED_DB="$work/move_pin.odb" openroad -threads 4 -no_splash -exit scripts/check_floorplan.tcl
+            run_check floorplan_skip_flop fail "^check_floorplan MISS +scan chain 3 " "^check_floorplan MISS +flops on chains" -- \
+                env OUT="$good" PLACED_DB="$work/skip_flop.odb" openroad -threads 4 -no_splash -exit scripts/check_floorplan.tcl
+            ;;
+
+        *)
+            echo "bad_inputs: unknown case $case_name" >&2
+            exit 2
+            ;;
+    esac
+done
+
+echo
+printf "%s\n" "${results[@]}"
+if [ $failures = 0 ]; then
+    echo "bad_inputs: PASS, every fault failed its check and every good input passed"
+else
+    echo "bad_inputs: FAIL, $failures checks did not behave as expected"
+fi
+[ $failures = 0 ]
