@@ -5,12 +5,17 @@ DESIGN    := iommu
 OUT       ?= build/$(DESIGN)
 LIBRARY   ?= build/lib
 THREADS   := 8
+PLACE_THREADS := 4
 RTL_FILES ?= rtl/iommu_pkg.sv $(filter-out rtl/iommu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 export OUT LIBRARY RTL_FILES
 export TMPDIR := /tmp
 
+# Floorplan to the tree runs at 4 threads, since most of that time goes to
+# serial repair and two trials fit side by side. Results repeat exactly only
+# at the same thread count.
 OPENROAD := openroad -threads $(THREADS) -no_splash -exit
+PLACE_OPENROAD := openroad -threads $(PLACE_THREADS) -no_splash -exit
 FLOW     := flow/settings.tcl flow/load.tcl flow/func.sdc
 LOGS     := $(OUT)/logs
 
@@ -73,23 +78,23 @@ $(OUT)/1_synth.v: $(OUT)/hash/synth.md5
 	tclsh scripts/check_library.tcl $@ $(LIBRARY) | tee $(OUT)/reports/library_synth.txt
 
 $(OUT)/2_floorplan.odb: $(OUT)/hash/floorplan.md5
-	$(OPENROAD) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || (tail -20 $(LOGS)/2_floorplan.log; exit 1)
+	$(PLACE_OPENROAD) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || (tail -20 $(LOGS)/2_floorplan.log; exit 1)
 
 $(OUT)/3_pdn.odb: $(OUT)/hash/pdn.md5
-	$(OPENROAD) flow/pdn.tcl > $(LOGS)/3_pdn.log 2>&1 || (tail -20 $(LOGS)/3_pdn.log; exit 1)
+	$(PLACE_OPENROAD) flow/pdn.tcl > $(LOGS)/3_pdn.log 2>&1 || (tail -20 $(LOGS)/3_pdn.log; exit 1)
 
 $(OUT)/4_scan.odb: $(OUT)/hash/scan.md5
-	$(OPENROAD) flow/scan.tcl > $(LOGS)/4_scan.log 2>&1 || (tail -20 $(LOGS)/4_scan.log; exit 1)
+	$(PLACE_OPENROAD) flow/scan.tcl > $(LOGS)/4_scan.log 2>&1 || (tail -20 $(LOGS)/4_scan.log; exit 1)
 
 $(OUT)/5_place.odb: $(OUT)/hash/place.md5
-	$(OPENROAD) flow/place.tcl > $(LOGS)/5_place.log 2>&1 || (tail -60 $(LOGS)/5_place.log; exit 1)
+	$(PLACE_OPENROAD) flow/place.tcl > $(LOGS)/5_place.log 2>&1 || (tail -60 $(LOGS)/5_place.log; exit 1)
 
 $(OUT)/6_placed.odb: $(OUT)/hash/placed.md5
-	$(OPENROAD) flow/placed.tcl > $(LOGS)/6_placed.log 2>&1 || (tail -60 $(LOGS)/6_placed.log; exit 1)
+	$(PLACE_OPENROAD) flow/placed.tcl > $(LOGS)/6_placed.log 2>&1 || (tail -60 $(LOGS)/6_placed.log; exit 1)
 	tclsh scripts/check_library.tcl $(OUT)/6_placed.v $(LIBRARY) | tee $(OUT)/reports/library_placed.txt
 
 $(OUT)/7_cts.odb: $(OUT)/hash/cts.md5
-	$(OPENROAD) flow/cts.tcl > $(LOGS)/7_cts.log 2>&1 || (tail -60 $(LOGS)/7_cts.log; exit 1)
+	$(PLACE_OPENROAD) flow/cts.tcl > $(LOGS)/7_cts.log 2>&1 || (tail -60 $(LOGS)/7_cts.log; exit 1)
 	tclsh scripts/check_library.tcl $(OUT)/7_cts.v $(LIBRARY) | tee $(OUT)/reports/library_cts.txt
 
 $(OUT)/8_groute.odb: $(OUT)/hash/groute.md5

@@ -247,7 +247,12 @@ set_io_pin_constraint -pin_names [get_ports {apb_* irq clk pclk rst_n presetn sc
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
 
 # TAPS
+# Every macro is flush with a core edge, so only its pin face sees the
+# horizontal halo. A 64x256 macro has a pin on every M4 track of that face,
+# and each pin leaves on M4 while the router staggers the vias up to M5 in
+# front of it. With rows up to 2 um from the face, detailed routing found
+# no path for 18 of these pins (DRT-0255), so the rows end further out.
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo
+    -halo_width_x $pin_keepout -halo_width_y $macro_halo
 
 write_db $out/2_floorplan.odb

@@ -51,6 +51,7 @@ set core_margin_y [expr {$core_margin_x * $aspect_ratio}]
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set macro_halo 2.0
+set pin_keepout 6.0 ;# rows end this far from a macro pin face
 set cache_gap 2.0
 set slot_column_width 30.0 ;# left to the slots where a band pinches the centre
 set slot_pattern {*u_walker.slot*u_slot*}
@@ -71,4 +72,5 @@ set synchronizer_pattern {*synchronizer*}
 
 # PLACEMENT
 set place_density 0.60
+set cell_padding 0 ;# sites on each side
 set repair_corner SS
