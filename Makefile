@@ -6,6 +6,7 @@ OUT       ?= build/$(DESIGN)
 LIBRARY   ?= build/lib
 THREADS   := 8
 PLACE_THREADS := 4
+ROUTE_THREADS := 12
 RTL_FILES ?= rtl/iommu_pkg.sv $(filter-out rtl/iommu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 export OUT LIBRARY RTL_FILES
@@ -13,9 +14,10 @@ export TMPDIR := /tmp
 
 # Floorplan to the tree runs at 4 threads, since most of that time goes to
 # serial repair and two trials fit side by side. Results repeat exactly only
-# at the same thread count.
+# at the same thread count. Detailed routing alone takes 12.
 OPENROAD := openroad -threads $(THREADS) -no_splash -exit
 PLACE_OPENROAD := openroad -threads $(PLACE_THREADS) -no_splash -exit
+ROUTE_OPENROAD := openroad -threads $(ROUTE_THREADS) -no_splash -exit
 FLOW     := flow/settings.tcl flow/load.tcl flow/func.sdc
 LOGS     := $(OUT)/logs
 
@@ -102,7 +104,7 @@ $(OUT)/8_groute.odb: $(OUT)/hash/groute.md5
 	tclsh scripts/check_library.tcl $(OUT)/8_groute.v $(LIBRARY) | tee $(OUT)/reports/library_groute.txt
 
 $(OUT)/9_route.odb: $(OUT)/hash/route.md5
-	$(OPENROAD) flow/droute.tcl > $(LOGS)/9_route.log 2>&1 || (tail -60 $(LOGS)/9_route.log; exit 1)
+	$(ROUTE_OPENROAD) flow/droute.tcl > $(LOGS)/9_route.log 2>&1 || (tail -60 $(LOGS)/9_route.log; exit 1)
 
 $(OUT)/10_final.odb: $(OUT)/hash/final.md5
 	$(OPENROAD) flow/final.tcl > $(LOGS)/10_final.log 2>&1 || (tail -60 $(LOGS)/10_final.log; exit 1)

@@ -282,6 +282,14 @@ both 4:1.
   less repair growth. The floorplan check holds at least 85% there.
 - North end: APB bridge, register file, invalidation engine, clock and reset
   entry. South-west: page request writer, under the ``rc_prq`` pins.
+- Every macro is flush with a core edge, so its pin face is the only side
+  where cells can reach it. Rows end 6 um from each pin face (2 um above and
+  below a macro). A 64x256 macro has a pin on every M4 track of its face,
+  and with rows up to 2 um from it the detailed router found no path out
+  for 18 of them (run r17).
+- Cells are placed without padding. One site on each side cut the global
+  route overflow of the placement from 4,222 to 1,321 tracks, but spread
+  the slots out of the centre and cost 158 ps of setup (run r18).
 
 .. list-table:: Pins
    :header-rows: 1
@@ -409,13 +417,16 @@ platform's reserve of 0.25 on every layer, 82% of the global router's
 overflow was vertical, in the band between 140 and 230 um where the intake,
 the AXI logic and the mid-height register stages meet, and worst over the
 cache column, which only M5 to M7 can cross. The vertical layers therefore
-keep 0.05 in reserve and the horizontal ones 0.25. Global routing is
-followed by repair on the routed parasitics and incremental rerouting.
-Detailed routing runs on the saved guides, for at most ten iterations.
-Whether the centre band can be routed at the fixed outline is still open:
-no global route has reached zero overflow so far. ASAP7's
-technology LEF has no antenna rules, so no diodes are inserted. After
-routing every row is closed with plain filler cells. Decap cells carry M1
+keep 0.05 in reserve and the horizontal ones 0.25. Repair on the routed
+parasitics with incremental rerouting did not get through its first
+iteration in 20 minutes, so the global route stage makes no repair and
+timing stands as the tree stage left it. Detailed routing runs on the saved
+guides, for at most five iterations at 12 threads. Whether the centre band
+can be routed at the fixed outline is still open: no global route has
+reached zero overflow so far (16,647 tracks in run r19). ASAP7's technology
+LEF has no antenna rules, so no diodes are inserted. After routing every row
+is closed with plain filler cells of the three Vts, since the filler placer
+matches each gap to the implant of its neighbours. Decap cells carry M1
 shapes that could meet the routed wires, so none are added after routing.
 
 The GDS is streamed with KLayout from the final DEF and the kit's cell

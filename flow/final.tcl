@@ -6,8 +6,14 @@ set block [ord::get_db_block]
 
 # FILL
 # Plain filler cells close every row. Decap cells carry M1 shapes that could
-# meet the routed wires, so none are added after routing.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# meet the routed wires, so none are added after routing. The filler placer
+# matches each gap to the implant of its neighbours, so every Vt needs its
+# own fillers (DPL-0050 with RVT alone).
+set fillers {}
+foreach vt {R L SL} {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
