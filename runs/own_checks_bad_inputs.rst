@@ -32,6 +32,8 @@ in ``build/dft`` stay apart from those of a normal run.
   drives would leave it.
 - SLVT share: every third LVT instance is changed to its SLVT twin, as an
   unlimited Vt swap in repair would leave it (25,303 instances).
+- Both limits: the removed cell is made in the SLVT share copy as well, so one
+  netlist breaks both library limits.
 - Reset cut: the D pin of the intake phase flop (``phase$_SDFF_PN0_``) is tied
   to its own QN, which is the toggle flop that synthesis makes when the reset
   term is lost.
@@ -45,10 +47,14 @@ in ``build/dft`` stay apart from those of a normal run.
 Results
 -------
 
-The table is from one run of ``run.sh`` on the r14 inputs, which took 20
-minutes and ended with ``bad_inputs: PASS``. The checks ran unchanged, with
-the bad copies under ``build/badinput``. OpenROAD ran with 4 threads, and the
-scan shift check uses its own 2.
+The first run of ``run.sh`` on the r14 inputs took 20 minutes and ended with
+``bad_inputs: PASS``, with the scripts as they were. After the message fixes
+below we ran the library, floorplan and scan cases again on the same inputs,
+which took about 17 minutes and again ended with ``bad_inputs: PASS``. The
+table holds the second run, except for the four-state rows, which come from
+the first because ``check_xprop.sh`` did not change. The bad copies are under
+``build/badinput``. OpenROAD ran with 4 threads, and the scan shift check uses
+its own 2.
 
 .. list-table::
    :header-rows: 1
@@ -70,6 +76,12 @@ scan shift check uses its own 2.
      - SLVT share
      - ``check_library: FAIL SLVT share 28.9% over 25%``
      - 1
+   * - check_library.tcl
+     - both limits
+     - ``not in the reduced library: INVxp33_ASAP7_75t_L 1``,
+       ``check_library: FAIL 1 cells outside the reduced library``,
+       ``check_library: FAIL SLVT share 28.9% over 25%``
+     - 1
    * - check_xprop.sh
      - tree netlist, good
      - ``PASS rtl``, ``PASS 7_cts``, ``check_xprop: 2 passed, 0 failed``
@@ -82,11 +94,12 @@ scan shift check uses its own 2.
      - 1
    * - check_scan_shift.sh
      - tree database, good
-     - ``SCAN PASS 8 chains`` (shift 451 s), ``check_scan_shift: PASS``
+     - ``SCAN PASS 8 chains`` (shift 344 s), ``check_scan_shift: PASS``
      - 0
    * - check_scan_shift.sh
      - chain skip
-     - ``chain 3: broken, fork at net ... to 2 scan inputs``,
+     - ``chain 3: broken, fork at net u_walker.slot\[6\].u_slot/_0468_ to 2
+       scan inputs``,
        ``chain 3: inserted 1618 flops, traced 799 (broken)``,
        ``SCAN chain 3 ... mismatches 56 early 1``,
        ``check_scan_shift: FAIL 3 problems``
@@ -97,7 +110,9 @@ scan shift check uses its own 2.
      - 0
    * - check_floorplan.tcl
      - macro turned
-     - ``check_floorplan MISS cache column``,
+     - ``check_floorplan MISS cache column found
+       {u_context_cache.u_entry_ram.u_macro R0, pins west, 16.72 um from the
+       west edge}, target west edge, MY, pins east``,
        ``check_floorplan: 22 checks, 1 missed``
      - 1
    * - check_floorplan.tcl
@@ -114,25 +129,53 @@ scan shift check uses its own 2.
 The runner itself was seen to fail. Given a good folder whose netlist held the
 removed cell, it reported all three library cases as wrong and exited with 1.
 ``cut_reset.tcl`` given an empty file stops with ``no instance`` and exit 1.
+Run from a copy of the tree that holds the scripts as they were before the
+fixes, the runner reported ``library_both`` and ``floorplan_turn_macro`` as
+wrong and exited with 1, because the old scripts print no SLVT failure and no
+found macro. The new fork line was also matched against the old trace output
+of the chain skip, which names ``_1018_``, and did not match.
+
+Note that the turned macro is found 16.72 um (one macro width) from the west
+edge. The orientation was changed in place and the instance origin kept, so
+its box moved east by its width as well.
 
 Findings
 --------
 
-No check passed a fault. Three weaknesses in the messages were seen, and the
-scripts were left as they are:
+No check passed a fault. The first run showed three weaknesses in the
+messages, and they were fixed before the second run:
 
-- The fork message of ``check_scan_shift.tcl`` names the wrong net. The two SI
-  pins sit on ``u_walker.slot[6].u_slot/_0468_``, but the message names
+- The fork message of ``check_scan_shift.tcl`` named the wrong net. The two SI
+  pins sit on ``u_walker.slot[6].u_slot/_0468_``, but the message named
   ``_1018_``, the output of a functional buffer on that net. The search loop
-  in ``next_on_chain`` reuses the variable that holds the start net, so the
-  message shows the last net visited.
+  in ``next_on_chain`` reused the variable that held the start net, so the
+  message showed the last net visited.
 - The cache column and paging-cache pair lines of ``check_floorplan.tcl``
-  print the target orientation and pin side (``west edge, MY, pins east``)
-  whether they pass or miss, so a miss does not say which macro is wrong or
-  how.
-- ``check_library.tcl`` stops at the removed cells, so a netlist that also
-  exceeds the SLVT share shows the share only in its counts and not as a
+  printed the target orientation and pin side (``west edge, MY, pins east``)
+  whether they passed or missed, so a miss did not say which macro was wrong
+  or how.
+- ``check_library.tcl`` stopped at the removed cells, so a netlist that also
+  exceeded the SLVT share showed the share only in its counts and not as a
   failure.
+
+The messages were made to name what was found. The scan trace keeps the
+parent of every net it visits and names the last net that all branches of a
+fork pass through. A missed cache column or paging-cache pair line now starts
+with ``found`` and lists each macro that is off, with its orientation, pin
+face and distance from its edge (or a wrong gap, count or corner), followed by
+``target`` and the line that a pass prints. The library check reports every
+limit that fails before it exits with 1. Lines for good inputs did not change,
+and the runner checks the cache column line of the good database for that.
+
+A paging-cache pair miss is not one of the runner's faults. It was checked
+once by hand on a copy with one first-level macro set to MY, which printed
+``check_floorplan MISS u_fl_cache pair found {u_fl_cache.u_ram_high.u_macro
+MY, pins east, 33.26 um from the east edge}, target north-east, R0, pins
+west, 290.8 to 386.5 um`` and exited with 1. The fork search was also checked
+by hand on a copy in which both SI pins were moved behind the functional
+buffer on ``_0468_``. The trace printed ``fork at net
+u_walker.slot\[6\].u_slot/_0947_ to 2 scan inputs``, the buffer output and
+not the start net.
 
 Not run
 -------

@@ -94,6 +94,11 @@ proc pin_face {inst} {
     return [expr {$sum / $count < ([$box xMin] + [$box xMax]) / 2.0 ? "west" : "east"}]
 }
 
+proc placement {inst offset edge} {
+    return [format "%s %s, pins %s, %.2f um from the %s edge" \
+        [$inst getName] [$inst getOrient] [pin_face $inst] $offset $edge]
+}
+
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -105,27 +110,35 @@ result [expr {[llength $macros] == 8}] "macro count" "[llength $macros] macros"
 set column [concat \
     [macro fakeram7_128x64 u_context_cache] [macro fakeram_256x64 u_context_cache] \
     [macro fakeram7_128x64 u_pasid_cache] [macro fakeram_256x128 u_pasid_cache]]
-set ok [expr {[llength $column] == 4}]
-set previous_bottom ""
+set found {}
+if {[llength $column] != 4} {
+    lappend found "[llength $column] of 4 macros"
+}
+set previous ""
 set largest_gap 0.0
 foreach inst $column {
     lassign [box_um [$inst getBBox]] lx ly ux uy
-    if {abs($lx - $core_lx) > 0.06 || [$inst getOrient] ne "MY" || [pin_face $inst] ne "east"} {
-        set ok 0
+    set offset [expr {$lx - $core_lx}]
+    if {abs($offset) > 0.06 || [$inst getOrient] ne "MY" || [pin_face $inst] ne "east"} {
+        lappend found [placement $inst $offset west]
     }
-    if {$previous_bottom ne ""} {
-        set gap [expr {$previous_bottom - $uy}]
+    if {$previous ne ""} {
+        set gap [expr {[um [[$previous getBBox] yMin]] - $uy}]
         set largest_gap [expr {max($largest_gap, $gap)}]
         if {$gap < $cache_gap - 0.01 || $gap > $cache_gap + $row_height + 0.01} {
-            set ok 0
+            lappend found [format "gap %.2f um below %s" $gap [$previous getName]]
         }
     }
-    set previous_bottom $ly
+    set previous $inst
 }
 lassign [box_um [[lindex $column 0] getBBox]] - - - column_top
 lassign [box_um [[lindex $column end] getBBox]] - column_bottom - -
-result $ok "cache column" [format "west edge, MY, pins east, %.1f um tall, widest gap %.2f um" \
+set detail [format "west edge, MY, pins east, %.1f um tall, widest gap %.2f um" \
     [expr {$column_top - $column_bottom}] $largest_gap]
+if {[llength $found]} {
+    set detail "found $found, target $detail"
+}
+result [expr {![llength $found]}] "cache column" $detail
 
 set request_pins {}
 foreach bterm [$block getBTerms] {
@@ -140,24 +153,32 @@ result [expr {abs($column_middle - $intake) <= 5.0}] "column on intake" \
 
 foreach {hierarchy corner} {u_fl_cache north-east u_sl_cache south-east} {
     set pair [macro fakeram7_64x256 $hierarchy]
-    set ok [expr {[llength $pair] == 2}]
+    set found {}
+    if {[llength $pair] != 2} {
+        lappend found "[llength $pair] of 2 macros"
+    }
     set top 0.0
     set bottom 1e9
     foreach inst $pair {
         lassign [box_um [$inst getBBox]] lx ly ux uy
-        if {$core_ux - $ux > 0.06 || [$inst getOrient] ne "R0" || [pin_face $inst] ne "west"} {
-            set ok 0
+        set offset [expr {$core_ux - $ux}]
+        if {$offset > 0.06 || [$inst getOrient] ne "R0" || [pin_face $inst] ne "west"} {
+            lappend found [placement $inst $offset east]
         }
         set top [expr {max($top, $uy)}]
         set bottom [expr {min($bottom, $ly)}]
     }
     if {$corner eq "north-east" && $core_uy - $top > $row_height + 0.01} {
-        set ok 0
+        lappend found [format "top %.2f um below the north edge" [expr {$core_uy - $top}]]
     }
     if {$corner eq "south-east" && $bottom - $core_ly > 0.01} {
-        set ok 0
+        lappend found [format "bottom %.2f um above the south edge" [expr {$bottom - $core_ly}]]
     }
-    result $ok "$hierarchy pair" [format "%s, R0, pins west, %.1f to %.1f um" $corner $bottom $top]
+    set detail [format "%s, R0, pins west, %.1f to %.1f um" $corner $bottom $top]
+    if {[llength $found]} {
+        set detail "found $found, target $detail"
+    }
+    result [expr {![llength $found]}] "$hierarchy pair" $detail
 }
 
 # KEEP-OUTS

@@ -192,10 +192,19 @@ puts [format "  SLVT cells      %8d (%.1f%%, limit %.0f%%)" $slvt [expr {100 * $
 foreach entry $outside {
     puts "  not in the reduced library: $entry"
 }
+
+# Both limits are reported before the exit, not only the first one missed.
+set failures {}
 if {$removed_count > 0} {
-    fail "$removed_count cells outside the reduced library"
+    lappend failures "$removed_count cells outside the reduced library"
 }
 if {$share > $slvt_limit} {
-    fail [format "SLVT share %.1f%% over %.0f%%" [expr {100 * $share}] [expr {100 * $slvt_limit}]]
+    lappend failures [format "SLVT share %.1f%% over %.0f%%" [expr {100 * $share}] [expr {100 * $slvt_limit}]]
+}
+foreach failure $failures {
+    puts "check_library: FAIL $failure"
+}
+if {[llength $failures]} {
+    exit 1
 }
 puts "check_library: PASS"

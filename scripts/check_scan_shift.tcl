@@ -21,21 +21,23 @@ foreach inst [$block getInsts] {
 # From a net, follow buffers and inverters to the one SI pin or scan_out
 # port that the chain continues to. The result is the next item and the
 # inversions on the way, or an error text for a fork or a dead end.
-proc next_on_chain {net port} {
+proc next_on_chain {start port} {
     set found {}
-    set visited {}
-    set frontier [list [list $net 0]]
+    set found_on {}
+    set parent {}
+    set frontier [list [list $start 0 ""]]
     while {[llength $frontier]} {
         set next_frontier {}
         foreach entry $frontier {
-            lassign $entry net inversions
-            if {[dict exists $visited $net]} {
+            lassign $entry net inversions from
+            if {[dict exists $parent $net]} {
                 continue
             }
-            dict set visited $net 1
+            dict set parent $net $from
             foreach bterm [$net getBTerms] {
                 if {[$bterm getName] eq $port} {
                     lappend found [list port $port $inversions]
+                    lappend found_on $net
                 }
             }
             foreach iterm [$net getITerms] {
@@ -47,15 +49,16 @@ proc next_on_chain {net port} {
                 set pin [[$iterm getMTerm] getName]
                 if {[string match SDFH* $master] && $pin eq "SI"} {
                     lappend found [list flop $inst $inversions]
+                    lappend found_on $net
                 } elseif {[regexp {^(BUF|HB)} $master]} {
                     set output [[$inst findITerm Y] getNet]
                     if {$output ne "NULL"} {
-                        lappend next_frontier [list $output $inversions]
+                        lappend next_frontier [list $output $inversions $net]
                     }
                 } elseif {[regexp {^(INV|CKINV)} $master]} {
                     set output [[$inst findITerm Y] getNet]
                     if {$output ne "NULL"} {
-                        lappend next_frontier [list $output [expr {$inversions + 1}]]
+                        lappend next_frontier [list $output [expr {$inversions + 1}] $net]
                     }
                 }
             }
@@ -66,9 +69,30 @@ proc next_on_chain {net port} {
         return [lindex $found 0]
     }
     if {![llength $found]} {
-        return [list error "dead end at net [$net getName]"]
+        return [list error "dead end at net [$start getName]"]
     }
-    return [list error "fork at net [$net getName] to [llength $found] scan inputs"]
+
+    # FORK POINT
+    # The fork is the last net that every branch passes through, which is
+    # not always the start net when buffers sit between the flops.
+    set common {}
+    foreach net $found_on {
+        set path {}
+        for {set step $net} {$step ne ""} {set step [dict get $parent $step]} {
+            set path [linsert $path 0 $step]
+        }
+        if {![llength $common]} {
+            set common $path
+            continue
+        }
+        set matching 0
+        while {$matching < [llength $common] && $matching < [llength $path] &&
+               [lindex $common $matching] eq [lindex $path $matching]} {
+            incr matching
+        }
+        set common [lrange $common 0 [expr {$matching - 1}]]
+    }
+    return [list error "fork at net [[lindex $common end] getName] to [llength $found] scan inputs"]
 }
 
 set report [open $work/chains.txt w]

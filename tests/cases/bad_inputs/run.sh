@@ -75,6 +75,11 @@ run_check() {
     done
 }
 
+# The text of a net name as an extended regular expression.
+literal() {
+    printf '%s' "$1" | sed 's/[][\\.*^$+?(){}|]/\\&/g'
+}
+
 # A generator that leaves its input unchanged would make a fault case pass
 # for the wrong reason, so every bad input is compared with its good one.
 changed() {
@@ -110,6 +115,8 @@ for case_name in $cases; do
             awk '/^ [A-Za-z0-9]+_ASAP7_75t_L / && ++count % 3 == 0 { sub(/_ASAP7_75t_L /, "_ASAP7_75t_SL ") } { print }' \
                 "$good/$stage.v" > "$work/slvt_share.v"
             changed "$good/$stage.v" "$work/slvt_share.v"
+            sed '0,/ INVx1_ASAP7_75t_L /s// INVxp33_ASAP7_75t_L /' "$work/slvt_share.v" > "$work/both_limits.v"
+            changed "$work/slvt_share.v" "$work/both_limits.v"
 
             run_check library_good pass "^check_library: PASS" -- \
                 tclsh scripts/check_library.tcl "$good/$stage.v" "$library"
@@ -118,6 +125,10 @@ for case_name in $cases; do
                 tclsh scripts/check_library.tcl "$work/removed_cell.v" "$library"
             run_check library_slvt fail "^check_library: FAIL SLVT share" -- \
                 tclsh scripts/check_library.tcl "$work/slvt_share.v" "$library"
+            run_check library_both fail "not in the reduced library: INVxp33_ASAP7_75t_L 1" \
+                "^check_library: FAIL 1 cells outside the reduced library" \
+                "^check_library: FAIL SLVT share [0-9.]+% over 25%" -- \
+                tclsh scripts/check_library.tcl "$work/both_limits.v" "$library"
             ;;
 
         xprop)
@@ -133,10 +144,13 @@ for case_name in $cases; do
 
         scan)
             odb_fault skip_flop
+            fork=$(sed -n 's/.* SI moved to net \(.*\), bypassing .*/\1/p' "$work/logs/make_skip_flop.log")
+            [ -n "$fork" ] || { echo "bad_inputs: FAIL skip_flop.tcl named no net"; exit 1; }
 
             run_check scan_good pass "^SCAN PASS 8 chains" "^check_scan_shift: PASS" -- \
                 bash "$tree/check_scan_shift.sh" "$good/$stage.odb" "$good/reports/scan_chains.txt"
-            run_check scan_skip_flop fail "^chain 3: broken" "^SCAN chain 3 .*mismatches [1-9]" \
+            run_check scan_skip_flop fail "^chain 3: broken, fork at net $(literal "$fork") to 2 scan inputs" \
+                "^SCAN chain 3 .*mismatches [1-9]" \
                 "^check_scan_shift: FAIL" -- \
                 bash "$tree/check_scan_shift.sh" "$work/skip_flop.odb" "$good/reports/scan_chains.txt"
             ;;
@@ -146,9 +160,12 @@ for case_name in $cases; do
             odb_fault move_pin
             odb_fault skip_flop
 
-            run_check floorplan_good pass "^check_floorplan: [0-9]+ checks, 0 missed" -- \
+            run_check floorplan_good pass "^check_floorplan ok +cache column +west edge, MY, pins east, " \
+                "^check_floorplan: [0-9]+ checks, 0 missed" -- \
                 env OUT="$good" PLACED_DB="$good/$stage.odb" openroad -threads 4 -no_splash -exit scripts/check_floorplan.tcl
-            run_check floorplan_turn_macro fail "^check_floorplan MISS +cache column" "1 missed" -- \
+            run_check floorplan_turn_macro fail \
+                "^check_floorplan MISS +cache column +found \\{u_context_cache\.u_entry_ram\.u_macro R0, pins west, [0-9.]+ um from the west edge\\}, target west edge, MY, pins east" \
+                "1 missed" -- \
                 env OUT="$good" PLACED_DB="$work/turn_macro.odb" openroad -threads 4 -no_splash -exit scripts/check_floorplan.tcl
             run_check floorplan_move_pin fail "^check_floorplan MISS +pin sides and layers .*rc_req_valid" "1 missed" -- \
                 env OUT="$good" PLACED_DB="$work/move_pin.odb" openroad -threads 4 -no_splash -exit scripts/check_floorplan.tcl
