@@ -6,15 +6,16 @@ set block [ord::get_db_block]
 
 # DETAILED ROUTE
 # The guides of the global route are kept in the database. The centre band
-# leaves the router little room, and its first iteration had reached 70%
-# after 26 minutes at 12 threads (run r17), so it stops after 3 iterations
-# with what it has rather than running the default 64.
+# leaves the router little room: its first iteration took 55 minutes at 12
+# threads and left 302,519 violations (run r19). This stage stops after that
+# iteration, so that a routed database exists to measure, and the further
+# iterations wait for a global route without overflow.
 set_routing_layers -signal M2-M7 -clock [join $clock_layers -]
 detailed_route \
     -output_drc $out/reports/route_drc.rpt \
     -drc_report_iter_step 10 \
     -or_seed 1 \
-    -droute_end_iter 3 \
+    -droute_end_iter 1 \
     -verbose 1
 
 # CHECKS
