@@ -22,7 +22,7 @@ FLOW     := flow/settings.tcl flow/load.tcl flow/func.sdc
 LOGS     := $(OUT)/logs
 
 .DELETE_ON_ERROR:
-.PHONY: setup synth floorplan pdn scan place placed cts groute tracks route final gds signoff test early check-library check-floorplan check-xprop check-scan check-units check-final images model FORCE
+.PHONY: setup synth floorplan pdn scan place placed cts groute route final gds signoff test early check-library check-floorplan check-xprop check-scan check-units check-final images model FORCE
 
 setup: $(LIBRARY)/cells.txt
 synth: $(OUT)/1_synth.v
@@ -33,7 +33,6 @@ place: $(OUT)/5_place.odb
 placed: $(OUT)/6_placed.odb
 cts: $(OUT)/7_cts.odb
 groute: $(OUT)/8_groute.odb
-tracks: $(OUT)/8_tracks.odb
 route: $(OUT)/9_route.odb
 final: $(OUT)/10_final.odb
 gds: $(OUT)/10_final.gds
@@ -62,11 +61,9 @@ $(OUT)/hash/placed.md5: $(OUT)/5_place.odb flow/placed.tcl $(FLOW) FORCE
 	$(input_hash)
 $(OUT)/hash/cts.md5: $(OUT)/6_placed.odb flow/cts.tcl flow/hold.tcl $(FLOW) FORCE
 	$(input_hash)
-$(OUT)/hash/groute.md5: $(OUT)/7_cts.odb flow/groute.tcl flow/hold.tcl $(FLOW) FORCE
+$(OUT)/hash/groute.md5: $(OUT)/7_cts.odb flow/groute.tcl $(FLOW) FORCE
 	$(input_hash)
-$(OUT)/hash/tracks.md5: $(OUT)/8_groute.odb flow/tracks.tcl flow/grid.tcl flow/settings.tcl FORCE
-	$(input_hash)
-$(OUT)/hash/route.md5: $(OUT)/8_tracks.odb flow/droute.tcl $(FLOW) FORCE
+$(OUT)/hash/route.md5: $(OUT)/8_groute.odb flow/droute.tcl $(FLOW) FORCE
 	$(input_hash)
 $(OUT)/hash/final.md5: $(OUT)/9_route.odb flow/final.tcl $(FLOW) FORCE
 	$(input_hash)
@@ -105,9 +102,6 @@ $(OUT)/7_cts.odb: $(OUT)/hash/cts.md5
 $(OUT)/8_groute.odb: $(OUT)/hash/groute.md5
 	$(OPENROAD) flow/groute.tcl > $(LOGS)/8_groute.log 2>&1 || (tail -60 $(LOGS)/8_groute.log; exit 1)
 	tclsh scripts/check_library.tcl $(OUT)/8_groute.v $(LIBRARY) | tee $(OUT)/reports/library_groute.txt
-
-$(OUT)/8_tracks.odb: $(OUT)/hash/tracks.md5
-	$(OPENROAD) flow/tracks.tcl > $(LOGS)/8_tracks.log 2>&1 || (tail -30 $(LOGS)/8_tracks.log; exit 1)
 
 $(OUT)/9_route.odb: $(OUT)/hash/route.md5
 	$(ROUTE_OPENROAD) flow/droute.tcl > $(LOGS)/9_route.log 2>&1 || (tail -60 $(LOGS)/9_route.log; exit 1)

@@ -287,6 +287,10 @@ both 4:1.
   below a macro). A 64x256 macro has a pin on every M4 track of its face,
   and with rows up to 2 um from it the detailed router found no path out
   for 18 of them (run r17).
+- Each macro origin lies on a multiple of 48 nm, which puts every SRAM pin
+  on an M4 track. Snapped to the rows alone, three 64x256 macros were 6 or
+  12 nm off, and the detailed router found no path for 17 of their pins
+  (run r19).
 - Cells are placed without padding. One site on each side cut the global
   route overflow of the placement from 4,222 to 1,321 tracks, but spread
   the slots out of the centre and cost 158 ps of setup (run r18).
@@ -316,7 +320,10 @@ and NOR4 cell is removed. DFFHQx4 is barred as well because it has no scan
 twin. Synthesis, repair, the clock tree and hold fixing see only that library.
 Flops and the clock tree are RVT, logic is LVT by default and SLVT only where
 a path needs it, at most 25% of instances, counted by the library check on
-every netlist.
+every netlist. Synthesis keeps the binary code of the walk slot's
+``read_kind`` register. It has no reset, and once recoded to one-hot its
+flops could not be matched to the RTL from an arbitrary start state, which
+failed sign-off's ``rtl`` check.
 
 The grid has M1/M2 followpins, M5/M6 straps and an M8/M9 mesh, which carries
 the block's supply pins. Signals use M1 to M7. Each macro's M4 supply pins are
@@ -421,7 +428,9 @@ keep 0.05 in reserve and the horizontal ones 0.25. Repair on the routed
 parasitics with incremental rerouting did not get through its first
 iteration in 20 minutes, so the global route stage makes no repair and
 timing stands as the tree stage left it. Detailed routing runs on the saved
-guides, for at most five iterations at 12 threads. Whether the centre band
+guides at 12 threads. Its first iteration took 55 minutes and left 302,519
+violations on the overflowing global route (run r19), so it stops there
+until the global route is clean. Whether the centre band
 can be routed at the fixed outline is still open: no global route has
 reached zero overflow so far (16,647 tracks in run r19). ASAP7's technology
 LEF has no antenna rules, so no diodes are inserted. After routing every row

@@ -1,7 +1,7 @@
 source flow/load.tcl
 
 set ::clock_tree_built 1
-load_stage $out/8_tracks.odb $repair_corner
+load_stage $out/8_groute.odb $repair_corner
 set block [ord::get_db_block]
 
 # DETAILED ROUTE
@@ -9,13 +9,14 @@ set block [ord::get_db_block]
 # leaves the router little room: its first iteration took 55 minutes at 12
 # threads and left 302,519 violations (run r19). This stage stops after that
 # iteration, so that a routed database exists to measure, and the further
-# iterations wait for a global route without overflow.
+# iterations wait for a global route without overflow. The last iteration
+# is counted from 0: with 1 the router went on into a second iteration.
 set_routing_layers -signal M2-M7 -clock [join $clock_layers -]
 detailed_route \
     -output_drc $out/reports/route_drc.rpt \
     -drc_report_iter_step 10 \
     -or_seed 1 \
-    -droute_end_iter 1 \
+    -droute_end_iter 0 \
     -verbose 1
 
 # CHECKS

@@ -109,6 +109,13 @@ set pasid_entry [find_macro fakeram_256x128 u_pasid_cache]
 set first_level [find_macro fakeram7_64x256 u_fl_cache]
 set second_level [find_macro fakeram7_64x256 u_sl_cache]
 
+# Every SRAM pin is centred 60 nm above a multiple of 48 nm from the macro
+# origin, and the M4 tracks lie 12 nm above multiples of 48 nm, so each
+# macro origin goes on a multiple of 48 nm. Three 64x256 macros snapped to
+# the rows alone had their pins 6 or 12 nm off the tracks, and the detailed
+# router found no path for 17 of those pins (DRT-0255, run r19).
+set track_pitch 0.048
+
 # The cache column is flush with the west core edge and centred on the
 # intake, which sits at mid-height under the rc_req pins. MY turns the pins
 # to face east.
@@ -121,7 +128,7 @@ set top [expr {($core_ly + $core_uy + $column_height) / 2}]
 set column_placed {}
 foreach inst $column {
     set height [um [[$inst getMaster] getHeight]]
-    set y [snap_down [expr {$top - $height}] $row_height $core_ly]
+    set y [snap_down [expr {$top - $height}] $track_pitch 0]
     place_macro -macro_name [$inst getName] -location [list $core_lx $y] -orientation MY -exact
     lappend column_placed $inst
     set top [expr {$y - $cache_gap}]
@@ -135,15 +142,15 @@ set psc_x [snap [expr {$core_ux - $psc_width}] 0.054 $core_lx]
 if {$psc_x + $psc_width > $core_ux} {
     set psc_x [expr {$psc_x - 0.054}]
 }
-set y [snap_down [expr {$core_uy - $psc_height}] $row_height $core_ly]
+set y [snap_down [expr {$core_uy - $psc_height}] $track_pitch 0]
 foreach inst $first_level {
     place_macro -macro_name [$inst getName] -location [list $psc_x $y] -orientation R0 -exact
-    set y [snap_down [expr {$y - $cache_gap - $psc_height}] $row_height $core_ly]
+    set y [snap_down [expr {$y - $cache_gap - $psc_height}] $track_pitch 0]
 }
-set y $core_ly
+set y [snap_up $core_ly $track_pitch 0]
 foreach inst [lreverse $second_level] {
     place_macro -macro_name [$inst getName] -location [list $psc_x $y] -orientation R0 -exact
-    set y [snap_up [expr {$y + $psc_height + $cache_gap}] $row_height $core_ly]
+    set y [snap_up [expr {$y + $psc_height + $cache_gap}] $track_pitch 0]
 }
 foreach inst [concat $column $first_level $second_level] {
     $inst setPlacementStatus FIRM

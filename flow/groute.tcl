@@ -58,6 +58,8 @@ report_worst_slack -min
 # the tree stage left it.
 
 # REPORTS
+# As in the functional mode, scan_en is held low.
+set_case_analysis 0 [get_ports scan_en]
 set report $out/reports/groute_timing.txt
 report_design_area
 report_tns

@@ -25,7 +25,6 @@ proc load_stage {database corner} {
     source $platform/setRC.tcl
     set_dont_use $dont_use
     set_dont_use $hold_buffers
-    set_cell_padding
 }
 
 # From the tree on, setup is repaired at SS and hold at both SS and FF in one
@@ -44,15 +43,6 @@ proc load_corners {database} {
     source $platform/setRC.tcl
     set_dont_use $dont_use
     set_dont_use $hold_buffers
-    set_cell_padding
-}
-
-# Every legalization keeps the placement's padding, so the room that global
-# placement left between cells for their pins and wires is not filled by
-# the buffers of later repair.
-proc set_cell_padding {} {
-    global cell_padding
-    set_placement_padding -global -left $cell_padding -right $cell_padding
 }
 
 # A constraint that matches nothing only warns in OpenSTA, so any warning

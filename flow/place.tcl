@@ -9,11 +9,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # Timing-driven placement runs repair_design on every net inside the placer,
 # which took over ten minutes at this size without finishing its first
 # pass. Repair waits for the placed stage.
-# Cells at the centre of the strip reached 87% of a bin after repair and
-# hold buffering, with 30 to 38 pins per square micron, and the vertical
-# layers overflowed there. A site of padding on each side keeps room for
-# their wiring.
-global_placement -density $place_density -pad_left $cell_padding -pad_right $cell_padding
+global_placement -density $place_density
 global_connect
 
 # LEGALIZATION

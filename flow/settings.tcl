@@ -72,5 +72,4 @@ set synchronizer_pattern {*synchronizer*}
 
 # PLACEMENT
 set place_density 0.60
-set cell_padding 0 ;# sites on each side
 set repair_corner SS

@@ -23,6 +23,10 @@ hierarchy -check -top $design
 # cells of a flattened module without their hierarchy.
 setattr -mod -set keep_hierarchy 1 walk_slot*
 
+# The slot's read kind has no reset. Recoded to one-hot, its flops could not
+# be matched to the RTL from an arbitrary start state, so it keeps its code.
+setattr -set fsm_encoding {"none"} walk_slot*/w:read_kind
+
 # GENERIC SYNTHESIS
 # The generic ABC pass of synth is skipped. The mapping pass below rebuilds
 # the logic anyway, and the generic pass cost over a minute.

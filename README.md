@@ -14,13 +14,12 @@ The picture is a placed block (run r11): cache macros on the west edge,
 paging-cache pairs at the north-east and south-east corners, walk slots in
 orange between them.
 
-The design is **not signed off**. It has been taken through placement and
-the clock tree with scan flops and clock gates, and placed timing meets its
-target on the head (run r13). Global routing does not converge yet: the
-vertical layers overflow in a band across the strip between 160 and 220 um,
-where the intake, the AXI logic and the mid-height register stages meet
-(runs r14 and r16). There is no clean routed database, GDS or whole
-sign-off run yet.
+The design is **not signed off**. The first pass has been taken through
+the clock tree, global routing and one iteration of detailed routing (run
+r19), with scan flops and clock gates. Global routing still overflows in a
+band across the strip between 160 and 220 um, where the intake, the AXI
+logic and the mid-height register stages meet, so the detailed route is far
+from clean. The whole `signoff run` has not been run on the routed layout.
 
 ## Targets and results
 
@@ -30,15 +29,15 @@ sign-off run yet.
 | Mutants caught, all and control | 85% and 70% | 93.3% and 80% (28 of 30, 16 of 20) | `make test` at 2b7a003 |
 | Coverage of lines and branches | 90% | 99.3% and 97.8% | `make test` at 2b7a003 |
 | Translation interval times walk slots | at most 64 | 5.10 x 12 = 61.2 | bench `+test=workload` |
-| Cells (estimate) | about 50,000 | 84,067 after synthesis, 91,616 placed, 95,808 after the tree, at 12 slots, the allowed count nearest the estimate | runs r13, r14 |
-| Removed cells in any netlist | 0 | 0 (synthesis, placed, tree) | runs r13, r14 |
-| SLVT share | at most 25% | 2.4% placed, 2.5% after the tree | runs r13, r14 |
-| Utilization at start | 53% | 52.60% of a 95.58 x 382.32 um core, 4:1 | `make check-floorplan`, run r13 |
-| Placed setup WNS at SS, func, ideal clocks | -59 ps or better | -11.9 ps, TNS -0.045 ns, 14 endpoints | run r13 |
-| Setup and hold after the tree, placement parasitics | 0 | setup -143 ps on the `axi_awready` paths after hold legalization; hold +3.8 ps | run r14 |
-| Global route overflow | 0 | 153,367 tracks with 0.25 reserve on every layer (82% vertical, r14); 18,012 tracks with 0.05 reserve on the vertical layers and no clock spacing rules, in the band from 160 to 220 um (r16) | runs r14, r16 |
-| Detailed route | no violation | trial on the overflowing r16 route stopped in its first iteration: 149,355 violations at 70%, then DRT-0255 on 18 paging-cache macro data pins | run r17 |
-| DRC, LVS, IR drop, sign-off timing | see signoff/iommu.limits.toml | not run yet | |
+| Cells (estimate) | about 50,000 | 84,233 after synthesis, 92,026 placed, 96,535 after the tree, at 12 slots, the allowed count nearest the estimate | run r19 |
+| Removed cells in any netlist | 0 | 0 (synthesis, placed, tree, global route) | run r19 |
+| SLVT share | at most 25% | 2.5% placed, 2.6% after the tree | run r19 |
+| Utilization at start | 53% | 52.57% of a 95.58 x 382.32 um core, 4:1 | `make check-floorplan`, run r19 |
+| Placed setup WNS at SS, func, ideal clocks | -59 ps or better | 0 ps, TNS 0 (92,026 cells, 4 threads) | run r19 |
+| Setup and hold after the tree, placement parasitics | 0 | setup -160.8 ps (TNS -32.5 ns) on the PASID tag compare and `axi_awready` paths after hold legalization; hold +4.9 ps | run r19 |
+| Global route overflow | 0 | 16,647 tracks, vertical layers in the band from 160 to 220 um | run r19 |
+| Detailed route | no violation | 302,519 violations after the first iteration (55 min at 12 threads) | run r19 |
+| DRC, LVS, IR drop, sign-off timing | see signoff/iommu.limits.toml | not run on the routed layout | |
 
 Every run is in runs/runs.csv, with a record for each run that decided
 something.
@@ -65,23 +64,32 @@ Closed so far:
 
 Open:
 
-- Global routing: the vertical layers overflow in the centre band (18,012
-  tracks in run r16). Neither a lower placement density nor
-  routability-driven placement helped (run r15). The band is where the
-  floorplan gathers the hub logic, so the next step is to spread it along
-  the strip (the root-complex pin windows, the AXI pin span and the
-  mid-height register stages), not more router effort. A detailed route
-  trial on that global route stopped on macro pins that had no way out in
-  front of the paging-cache pairs (run r17).
-- Setup after the tree: hold buffers and their legalization cost 143 ps on
-  the `axi_awready` paths.
-- Detailed routing, fill, GDS, the whole `signoff run` in both modes, and
-  RTL freeze. The stages (`make route final gds`) and `make signoff` are
-  written but have not run to the end.
+- Global routing: the vertical layers overflow in the centre band (16,647
+  tracks in run r19). Neither a lower placement density, routability-driven
+  placement (run r15) nor cell padding (run r18, which spread the slots and
+  cost 158 ps) cleared it. The band is where the floorplan gathers the hub
+  logic, so the next step is to spread it along the strip (the root-complex
+  pin windows, the AXI pin span and the mid-height register stages).
+- Detailed routing: one iteration, 302,519 violations (run r19). Further
+  iterations wait for a global route without overflow.
+- Run r19 moved the SRAMs onto the M4 track grid in a stage after global
+  routing, which laid the power grid again. The floorplan now places them
+  there, and the stage is gone, but that floorplan has only been run
+  through global placement (floorplan check 22 of 22, early sign-off run as
+  before).
+- Setup after the tree: hold buffers and their legalization cost up to
+  161 ps. Repair after global routing stalled and is left out for now.
+- The whole `signoff run` in both modes on the routed layout, its pending
+  rows, and RTL freeze. On the tree database of r14, sign-off's `rtl` check
+  failed because synthesis recoded the walk slot's unreset `read_kind`
+  register to one-hot. Keeping its encoding (`fsm_encoding` none) passed the
+  check on a trial synthesis. The synthesis script now does so, and the
+  flow on the head has been run through global placement only.
 - The four-state check reads the RTL through Yosys, because Icarus cannot
   compile some of its constructs. The four-state and scan shift checks have
   run on the clock tree database of r14 (both pass, the shift through all
-  eight chains in 375 s), not yet on a routed one.
+  eight chains in 375 s), not yet on a routed one. Each own check has been
+  seen to fail on a bad input (runs/own_checks_bad_inputs.rst).
 
 ## Using it
 
