@@ -80,7 +80,9 @@ M3 in the centre band. A run of three iterations was stopped after the
 first, because the second would have taken about as long again. The stage
 was then set to stop after one iteration, but with ``-droute_end_iter 1``
 the router went on into a second iteration (297,344 violations at 30% after
-19 minutes), since the count starts at 0. The stage now passes 0.
+19 minutes), since the count starts at 0. That second iteration ended
+after 70 minutes with 294,043 violations and wrote ``9_route.odb``. The
+stage now passes 0.
 
 Changes for the next pass
 -------------------------

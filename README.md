@@ -36,7 +36,7 @@ from clean. The whole `signoff run` has not been run on the routed layout.
 | Placed setup WNS at SS, func, ideal clocks | -59 ps or better | 0 ps, TNS 0 (92,026 cells, 4 threads) | run r19 |
 | Setup and hold after the tree, placement parasitics | 0 | setup -160.8 ps (TNS -32.5 ns) on the PASID tag compare and `axi_awready` paths after hold legalization; hold +4.9 ps | run r19 |
 | Global route overflow | 0 | 16,647 tracks, vertical layers in the band from 160 to 220 um | run r19 |
-| Detailed route | no violation | 302,519 violations after the first iteration (55 min at 12 threads) | run r19 |
+| Detailed route | no violation | 302,519 violations after the first iteration (55 min at 12 threads), 294,043 after the second | run r19 |
 | DRC, LVS, IR drop, sign-off timing | see signoff/iommu.limits.toml | not run on the routed layout | |
 
 Every run is in runs/runs.csv, with a record for each run that decided
