@@ -82,7 +82,10 @@ was then set to stop after one iteration, but with ``-droute_end_iter 1``
 the router went on into a second iteration (297,344 violations at 30% after
 19 minutes), since the count starts at 0. That second iteration ended
 after 70 minutes with 294,043 violations and wrote ``9_route.odb``. The
-stage now passes 0.
+stage now passes 0. Fill (``flow/final.tcl``) and ``flow/gds.sh`` then ran
+on it by hand and wrote a 237 MB GDS. The picture script drew only the
+empty top cell from that GDS, so no routed picture is committed, and no
+sign-off run was made on it.
 
 Changes for the next pass
 -------------------------
