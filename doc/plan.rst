@@ -448,3 +448,30 @@ one of its inputs changes: ``7_cts``, ``8_groute``, ``9_route`` and
 
 The block is one flat level, so there is no flat timing across a hierarchy to
 run. Sign-off's timing already reads the whole layout.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2b7a003, whose ``rtl/`` files are unchanged
+since. The first pass ran that RTL from synthesis to a routed GDS and
+through the whole sign-off run in both modes (run r19), and the outline is
+frozen with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+   * - Die
+     - 97.74
+     - 390.96
+   * - Core
+     - 95.58
+     - 382.32
+
+At the start of placement the cells, scan flop growth, taps and macros fill
+52.42% of that core, as the floorplan check measures it on the synthesis
+of the frozen RTL. An RTL change from here on needs a reason from a report,
+a review finding or a failing test, and its commit and run record name that
+reason.

@@ -53,6 +53,8 @@ for name, number, colour in metals:
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("cell-frame-visible", "false")
-view.max_hier_levels = 0
+view.min_hier_levels = 0
+view.max_hier_levels = 1
+view.select_cell(top.cell_index(), 0)
 view.zoom_box(db.DBox(die.left * 0.001 - 1, die.bottom * 0.001 - 1, die.right * 0.001 + 1, die.top * 0.001 + 1))
 view.save_image(png_file, width, int(width * die.height() / die.width()))

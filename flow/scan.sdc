@@ -69,3 +69,10 @@ set_input_delay 0 -clock pclk [get_ports presetn]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # Asynchronous inputs have no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# CLOCK CROSSINGS
+# The tester drives clk and pclk as separate clocks with no fixed phase, and
+# no chain crosses between them. A crossing path ends on a D pin, which every
+# flop ignores while the chains shift, so it has no hold relation here.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

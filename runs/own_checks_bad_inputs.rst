@@ -43,6 +43,9 @@ in ``build/dft`` stay apart from those of a normal run.
   place, so its pins face the west edge.
 - Pin moved: the ``rc_req_valid`` pin is placed on the east edge at half
   height, on its own layer (M4).
+- Die grown: the die grows by one row height (0.27 um) at the top, which
+  keeps its aspect within 1% of 4:1 but breaks the frozen outline and takes
+  the north edge away from the north pins.
 
 Results
 -------
@@ -125,6 +128,30 @@ its own 2.
      - ``check_floorplan MISS scan chain 3 799 flops on clk``,
        ``check_floorplan MISS flops on chains 10644 of 11463 scan flops``
      - 1
+
+The frozen outline rule came with RTL freeze. We ran the floorplan case
+again on the tree database of run r19, the runner's default stage, and it
+ended with ``bad_inputs: PASS``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - What the check printed
+     - Exit
+   * - tree database, good
+     - ``check_floorplan ok frozen die outline 97.74 x 390.96 um (frozen
+       97.74 x 390.96)``, ``check_floorplan: 24 checks, 0 missed``
+     - 0
+   * - die grown
+     - ``check_floorplan MISS frozen die outline 97.74 x 391.23 um (frozen
+       97.74 x 390.96)``, ``check_floorplan MISS pin sides and layers 1221
+       ports, 103 misplaced``, ``check_floorplan: 24 checks, 2 missed``
+     - 1
+
+Its first version expected one miss and was reported wrong by the runner,
+because the grown die also leaves the 103 north pins off its edge. The
+expected lines now hold both misses.
 
 The runner itself was seen to fail. Given a good folder whose netlist held the
 removed cell, it reported all three library cases as wrong and exited with 1.

@@ -67,6 +67,21 @@ foreach {name lx ly ux uy} [list core $core_lx $core_ly $core_ux $core_uy die $d
         [format "%.2f x %.2f um, height to width %.3f" [expr {$ux - $lx}] [expr {$uy - $ly}] $ratio]
 }
 
+# FROZEN OUTLINE
+# Fixed at RTL freeze, in um.
+set frozen_outline {core 95.58 382.32 die 97.74 390.96}
+foreach {name width height} $frozen_outline {
+    if {$name eq "core"} {
+        set measured [list [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}]]
+    } else {
+        set measured [list [expr {$die_ux - $die_lx}] [expr {$die_uy - $die_ly}]]
+    }
+    lassign $measured measured_width measured_height
+    result [expr {abs($measured_width - $width) < 0.005 && abs($measured_height - $height) < 0.005}] \
+        "frozen $name outline" [format "%.2f x %.2f um (frozen %.2f x %.2f)" \
+        $measured_width $measured_height $width $height]
+}
+
 # MACROS
 proc macro {master hierarchy} {
     set found {}

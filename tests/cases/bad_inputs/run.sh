@@ -159,8 +159,10 @@ for case_name in $cases; do
             odb_fault turn_macro
             odb_fault move_pin
             odb_fault skip_flop
+            odb_fault grow_die
 
             run_check floorplan_good pass "^check_floorplan ok +cache column +west edge, MY, pins east, " \
+                "^check_floorplan ok +frozen die outline +97\.74 x 390\.96 um" \
                 "^check_floorplan: [0-9]+ checks, 0 missed" -- \
                 env OUT="$good" PLACED_DB="$good/$stage.odb" openroad -threads 4 -no_splash -exit scripts/check_floorplan.tcl
             run_check floorplan_turn_macro fail \
@@ -169,6 +171,10 @@ for case_name in $cases; do
                 env OUT="$good" PLACED_DB="$work/turn_macro.odb" openroad -threads 4 -no_splash -exit scripts/check_floorplan.tcl
             run_check floorplan_move_pin fail "^check_floorplan MISS +pin sides and layers .*rc_req_valid" "1 missed" -- \
                 env OUT="$good" PLACED_DB="$work/move_pin.odb" openroad -threads 4 -no_splash -exit scripts/check_floorplan.tcl
+            run_check floorplan_grow_die fail "^check_floorplan MISS +frozen die outline +97\.74 x 391\.23 um \(frozen 97\.74 x 390\.96\)" \
+                "^check_floorplan ok +frozen core outline" \
+                "^check_floorplan MISS +pin sides and layers +1221 ports, 103 misplaced" "2 missed" -- \
+                env OUT="$good" PLACED_DB="$work/grow_die.odb" openroad -threads 4 -no_splash -exit scripts/check_floorplan.tcl
             run_check floorplan_skip_flop fail "^check_floorplan MISS +scan chain 3 " "^check_floorplan MISS +flops on chains" -- \
                 env OUT="$good" PLACED_DB="$work/skip_flop.odb" openroad -threads 4 -no_splash -exit scripts/check_floorplan.tcl
             ;;

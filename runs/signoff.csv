@@ -1,0 +1,18 @@
+name,figure,value
+iommu,bench_large_page_interval_cycles,5.15
+iommu,bench_translation_interval_cycles,5.1
+iommu,bench_walk_slots,12
+iommu,cell_area_um2,11625.1
+iommu,core_area_um2,36542.1
+iommu,die_area_um2,38212.4
+iommu,excepted_endpoints,598
+iommu,exceptions,10
+iommu,hold_slack_ns,-0.3232
+iommu,max_delays_ns,1.176
+iommu,period_ns,1.176
+iommu,power_mw,56.6968
+iommu,setup_slack_ns,-0.618241
+iommu,slot_cycles_per_translation,61.2
+iommu,synth_cells,84233
+iommu,timed_endpoints,49932
+iommu,wire_length_um,1.4409e+06

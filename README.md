@@ -8,39 +8,58 @@ first- and second-level walks in twelve walk slots with two paging-structure
 caches, drains the invalidation queue and writes page requests to memory over
 one AXI4 master. Registers are APB3. Eight SRAM macros hold the caches.
 
-<img src="runs/placed.png" alt="placed layout" height="400">
+<img src="runs/routed.png" alt="routed layout" height="400">
 
-The picture is a placed block (run r11): cache macros on the west edge,
-paging-cache pairs at the north-east and south-east corners, walk slots in
-orange between them.
+The picture is the routed block of run r19, M2 to M7: cache macros on the
+west edge, paging-cache pairs at the north-east and south-east corners, and
+the walk slots, intake and AXI logic between them, where M7 (teal) covers
+the overflowing middle of the strip.
 
-The design is **not signed off**. The first pass has been taken through
-the clock tree, global routing and one iteration of detailed routing (run
-r19), with scan flops and clock gates. Global routing still overflows in a
-band across the strip between 160 and 220 um, where the intake, the AXI
-logic and the mid-height register stages meet, so the detailed route is far
-from clean. The whole `signoff run` has not been run on the routed layout.
+The design is **not signed off**. The first pass went from synthesis to a
+routed GDS and through the whole `signoff run` in both modes (run r19,
+`SIGNOFF FAIL`: 21 checks passed, 7 failed). Global routing overflows in
+the middle of the strip, so the detailed route, DRC and LVS are far from
+clean, and there was no repair on routed parasitics. Every miss is listed
+in signoff/pending with its figure. The RTL and the outline are frozen (see
+below).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Testbench, twelve runs on the RTL | all pass | 12 of 12 | `make test` at 2b7a003 |
-| Mutants caught, all and control | 85% and 70% | 93.3% and 80% (28 of 30, 16 of 20) | `make test` at 2b7a003 |
+| Testbench, twelve runs on the RTL | all pass | 12 of 12 (sign-off `bench` 16 of 16) | run r19 sign-off |
+| Testbench on the synthesized and final netlists | all pass | `gatesim` 24 of 24 | run r19 sign-off |
+| Mutants caught, all and control | 85% and 70% | `mutants` passed (6 survivors listed in the run's notes) | run r19 sign-off |
 | Coverage of lines and branches | 90% | 99.3% and 97.8% | `make test` at 2b7a003 |
-| Translation interval times walk slots | at most 64 | 5.10 x 12 = 61.2 | bench `+test=workload` |
+| Translation interval times walk slots | at most 64 | 5.1 x 12 = 61.2 | run r19 sign-off `goals` |
 | Cells (estimate) | about 50,000 | 84,233 after synthesis, 92,026 placed, 96,535 after the tree, at 12 slots, the allowed count nearest the estimate | run r19 |
-| Removed cells in any netlist | 0 | 0 (synthesis, placed, tree, global route) | run r19 |
+| Removed cells in any netlist | 0 | 0 (synthesis, placed, tree, global route, final) | run r19, `check-final` |
 | SLVT share | at most 25% | 2.5% placed, 2.6% after the tree | run r19 |
-| Utilization at start | 53% | 52.57% of a 95.58 x 382.32 um core, 4:1 | `make check-floorplan`, run r19 |
+| Utilization at start | 53% | 52.42% of a 95.58 x 382.32 um core, 4:1 | floorplan check on the frozen synthesis |
 | Placed setup WNS at SS, func, ideal clocks | -59 ps or better | 0 ps, TNS 0 (92,026 cells, 4 threads) | run r19 |
-| Setup and hold after the tree, placement parasitics | 0 | setup -160.8 ps (TNS -32.5 ns) on the PASID tag compare and `axi_awready` paths after hold legalization; hold +4.9 ps | run r19 |
 | Global route overflow | 0 | 16,647 tracks, vertical layers in the band from 160 to 220 um | run r19 |
-| Detailed route | no violation | 302,519 violations after the first iteration (55 min at 12 threads), 294,043 after the second | run r19 |
-| DRC, LVS, IR drop, sign-off timing | see signoff/iommu.limits.toml | not run on the routed layout | |
+| Detailed route | no violation | 294,043 violations after two iterations | run r19 |
+| Setup, all modes and corners | 0 | -618 ps at SS, -178 ps at TT (func); port outputs -123 ps | run r19 sign-off `slack` |
+| Hold, all modes and corners | 0 | -66 ps at SS, -89 ps at FF, the same endpoints in both modes | run r19 sign-off `slack`, scan mode rerun with the scan constraints of this commit |
+| Slew and capacitance | Liberty and SDC | 9,765 pins over 320 ps at SS, 70 over capacitance | run r19 sign-off `electrical` |
+| Clock slew at registers, TT | 60 ps | 41 of 11,463 pins over (545.7 ps worst, on shorted clock nets) | run r19 sign-off `clocks` |
+| Port register clock skew | 5% of the period | 122 ps from the mean at SS (409 of 1,264 over 58.8 ps) | run r19 sign-off `clocks` |
+| Static IR drop | at most 2.5% per rail | passed | run r19 sign-off `ir` |
+| DRC, LVS | no error class beyond a stock block's | DRC 19 rule classes over; LVS 1,589 shorts | run r19 sign-off `drc`, `lvs` |
+| Equivalence, final to synthesized netlist | proved | passed | run r19 sign-off `equiv` |
+| Final netlist against the RTL | proved | failed, from the recoded `read_kind` register of r19's synthesis (fixed since) | run r19 sign-off `rtl` |
 
 Every run is in runs/runs.csv, with a record for each run that decided
-something.
+something. The whole sign-off run of r19 is in runs/r19_signoff.rst and its
+figures in runs/signoff.csv.
+
+## RTL freeze
+
+The RTL is frozen at commit 2b7a003 (`rtl/` is unchanged since), with a die
+of 97.74 x 390.96 um and a core of 95.58 x 382.32 um, which the cells,
+scan growth, taps and macros fill to 52.42% at the start. An RTL change now
+needs a reason from a report, a review finding or a failing test, recorded
+with it. The floorplan check holds the frozen outline.
 
 ## Status
 
@@ -54,42 +73,26 @@ Closed so far:
   run can cover is named at its run.
 - Reduced library, library check, constraints for the func and scan modes,
   floorplan, power grid, scan insertion by odb script (eight chains),
-  placement and placed repair within the timing target. `signoff run
-  --early` on the placed database passes lock, sdc, constrained, exceptions
-  and taps.
-- Clock tree stage: SRAM clocks on register leaves, setup and two-corner hold
-  repair (run r14).
-- Own checks: floorplan and scan targets, library, four-state reset
-  simulation on RTL and netlists, scan shift through every chain.
+  placement, clock tree, global and detailed routing, fill and GDS.
+- Own checks: floorplan and scan targets with the frozen outline, library,
+  four-state reset simulation on RTL and netlists, scan shift through every
+  chain. On the routed r19 layout all pass (`make check-final`: library on
+  five netlists, four-state on the final netlist, shift through all eight
+  chains in 348 s, floorplan). Each has been seen to fail on a bad input
+  (runs/own_checks_bad_inputs.rst).
 
 Open:
 
-- Global routing: the vertical layers overflow in the centre band (16,647
-  tracks in run r19). Neither a lower placement density, routability-driven
-  placement (run r15) nor cell padding (run r18, which spread the slots and
-  cost 158 ps) cleared it. The band is where the floorplan gathers the hub
-  logic, so the next step is to spread it along the strip (the root-complex
-  pin windows, the AXI pin span and the mid-height register stages).
-- Detailed routing: one iteration, 302,519 violations (run r19). Further
-  iterations wait for a global route without overflow.
-- Run r19 moved the SRAMs onto the M4 track grid in a stage after global
-  routing, which laid the power grid again. The floorplan now places them
-  there, and the stage is gone, but that floorplan has only been run
-  through global placement (floorplan check 22 of 22, early sign-off run as
-  before).
-- Setup after the tree: hold buffers and their legalization cost up to
-  161 ps. Repair after global routing stalled and is left out for now.
-- The whole `signoff run` in both modes on the routed layout, its pending
-  rows, and RTL freeze. On the tree database of r14, sign-off's `rtl` check
-  failed because synthesis recoded the walk slot's unreset `read_kind`
-  register to one-hot. Keeping its encoding (`fsm_encoding` none) passed the
-  check on a trial synthesis. The synthesis script now does so, and the
-  flow on the head has been run through global placement only.
+- Global routing overflows in the middle of the strip. About 4,400 nets
+  cross the middle against about 5,100 vertical tracks, most of them the
+  walk slots' own buses to the paging caches at both ends, and the repair
+  buffers of the placed stage were packed where those nets run
+  (runs/r20_centre_band_probes.rst).
+- No repair on routed parasitics yet, so slew, capacitance and setup fail
+  at sign-off. Hold was repaired on placement parasitics only.
+- The tree does not place the port registers near the mean clock arrival.
 - The four-state check reads the RTL through Yosys, because Icarus cannot
-  compile some of its constructs. The four-state and scan shift checks have
-  run on the clock tree database of r14 (both pass, the shift through all
-  eight chains in 375 s), not yet on a routed one. Each own check has been
-  seen to fail on a bad input (runs/own_checks_bad_inputs.rst).
+  compile some of its constructs.
 
 ## Using it
 
