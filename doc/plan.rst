@@ -382,6 +382,33 @@ odb script after global placement, since ``scan_replace`` is not usable on
 ASAP7. The ASAP7 scan flop has only an inverted output, so chains invert
 between cells.
 
+Placement
+---------
+
+Global placement runs at a target density of 0.60, without timing or
+routability driving, and the scan chains are stitched on its result. The
+placed stage buffers every port and then repairs slew, capacitance and
+fanout. That repair adds about 6,500 buffers, most of them on the long buses
+through the middle of the strip, where about 4,400 nets cross a horizontal
+cut against about 5,100 vertical tracks. Legalized in place, they left the
+middle too full to route (9,452 tracks of global route overflow on the r19
+placement against 500 before repair). Global placement therefore runs again
+from the placed positions before legalization, with an initial density
+penalty of 0.1 so that cells only spread out. At the tool's default penalty
+it first pulled the whole placement together and placed it anew, which
+cost 490 ps of setup before repair. Setup repair follows with ``scan_en``
+held low, and a second pass of design repair buffers the wires that setup
+repair left too long.
+
+Two other arrangements were measured on the placement and dropped:
+
+- A band of its own for each walk slot made the slots compact but raised
+  the nets across the middle from 4,439 to 6,269, because each slot talks
+  to both paging caches and to the AXI logic wherever it sits.
+- Opening the cache column by 60 um at mid-height, so that M3 could cross
+  there, pinched the channels beside the paging-cache pairs and raised the
+  overflow from 500 to 2,066 tracks.
+
 Clock tree
 ----------
 
@@ -426,13 +453,14 @@ the AXI logic and the mid-height register stages meet, and worst over the
 cache column, which only M5 to M7 can cross. The vertical layers therefore
 keep 0.05 in reserve and the horizontal ones 0.25. Repair on the routed
 parasitics with incremental rerouting did not get through its first
-iteration in 20 minutes, so the global route stage makes no repair and
-timing stands as the tree stage left it. Detailed routing runs on the saved
-guides at 12 threads. Its first iteration took 55 minutes and left 302,519
-violations on the overflowing global route (run r19), so it stops there
-until the global route is clean. Whether the centre band
-can be routed at the fixed outline is still open: no global route has
-reached zero overflow so far (16,647 tracks in run r19). ASAP7's technology
+iteration in 20 minutes. The global route stage therefore repairs slew and
+capacitance on the parasitics of a first route without rerouting as it
+goes (about 20 minutes), legalizes and routes again. Without it the r19
+layout had 9,765 pins over the slew limit at sign-off. With the spread
+placement the global route overflow fell from 16,647 tracks (run r19) to
+696 (run r20), in a few spots of the middle band. Detailed routing runs on
+the saved guides at 12 threads for at most ten iterations, so that the
+stage ends within a working session. ASAP7's technology
 LEF has no antenna rules, so no diodes are inserted. After routing every row
 is closed with plain filler cells of the three Vts, since the filler placer
 matches each gap to the implant of its neighbours. Decap cells carry M1

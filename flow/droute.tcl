@@ -5,18 +5,17 @@ load_stage $out/8_groute.odb $repair_corner
 set block [ord::get_db_block]
 
 # DETAILED ROUTE
-# The guides of the global route are kept in the database. The centre band
-# leaves the router little room: its first iteration took 55 minutes at 12
-# threads and left 302,519 violations (run r19). This stage stops after that
-# iteration, so that a routed database exists to measure, and the further
-# iterations wait for a global route without overflow. The last iteration
-# is counted from 0: with 1 the router went on into a second iteration.
+# The guides of the global route are kept in the database. On the
+# overflowing route of r19 the first iteration took 55 minutes at 12 threads
+# and left 302,519 violations. With the middle of the strip spread out, the
+# router gets ten iterations (counted from 0), so that the stage ends within
+# a session and a routed database always exists to measure.
 set_routing_layers -signal M2-M7 -clock [join $clock_layers -]
 detailed_route \
     -output_drc $out/reports/route_drc.rpt \
     -drc_report_iter_step 10 \
     -or_seed 1 \
-    -droute_end_iter 0 \
+    -droute_end_iter 9 \
     -verbose 1
 
 # CHECKS

@@ -34,9 +34,28 @@ foreach net [$block getNets] {
 
 # GLOBAL ROUTE
 # Each extra congestion iteration takes about a minute at this size, so the
-# router gets 5. Overflow left after them is counted from the report and
-# printed, and the map of the report goes to the run records.
+# router gets 5.
 pin_access
+global_route -congestion_iterations 5 -verbose -allow_congestion
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -min
+
+# REPAIR
+# Sign-off found 9,765 pins over the 320 ps slew limit at SS on the routed
+# r19 layout, which had no repair after the tree. Repair works on the global
+# route parasitics without rerouting as it goes (with incremental rerouting
+# it made no progress in 20 minutes), and the route is then made again with
+# its buffers.
+repair_design -verbose
+global_connect
+detailed_placement
+check_placement -verbose
+
+# SECOND ROUTE
+# Overflow left after it is counted from the report and printed, and the
+# map of the report goes to the run records.
 global_route -congestion_iterations 5 -verbose -allow_congestion \
     -congestion_report_file $out/reports/congestion.rpt
 set overflow 0
@@ -47,15 +66,6 @@ if {[file exists $out/reports/congestion.rpt]} {
 }
 puts "groute: $overflow overflowing routing cells"
 estimate_parasitics -global_routing
-report_tns
-report_wns
-report_worst_slack -min
-
-# REPAIR
-# Repair on the routed parasitics with incremental rerouting sat in the
-# first iteration of repair_design for over 20 minutes without a line of
-# progress, so this stage makes no repair. Timing after the tree stands as
-# the tree stage left it.
 
 # REPORTS
 # As in the functional mode, scan_en is held low.

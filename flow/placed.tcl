@@ -20,6 +20,16 @@ set_max_fanout 32 [current_design]
 repair_design
 global_connect
 
+# SPREADING
+# Repair adds about 6,300 buffers, mostly on the long buses through the
+# middle of the strip, and legalization alone left them packed there. Global
+# placement runs again from the placed positions, with a density penalty
+# high enough from the start that cells only spread out. At the default
+# penalty it first pulled the placement together and placed it anew (WNS
+# -989 ps before setup repair against -501 ps). On the r19 placement the
+# global route overflow fell from 9,452 to 2,117 tracks.
+global_placement -skip_initial_place -density $place_density -init_density_penalty 0.1
+
 # LEGALIZATION
 # Port buffers start on their pins, and the north pins above the first-level
 # cache pair are up to 34 um from the nearest free row.

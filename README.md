@@ -13,7 +13,8 @@ one AXI4 master. Registers are APB3. Eight SRAM macros hold the caches.
 The picture is the routed block of run r19, M2 to M7: cache macros on the
 west edge, paging-cache pairs at the north-east and south-east corners, and
 the walk slots, intake and AXI logic between them, where M7 (teal) covers
-the overflowing middle of the strip.
+the overflowing middle of the strip. Run r20 has since spread the
+placement after repair and cut that overflow to 696 tracks.
 
 The design is **not signed off**. The first pass went from synthesis to a
 routed GDS and through the whole `signoff run` in both modes (run r19,
@@ -36,9 +37,11 @@ below).
 | Removed cells in any netlist | 0 | 0 (synthesis, placed, tree, global route, final) | run r19, `check-final` |
 | SLVT share | at most 25% | 2.5% placed, 2.6% after the tree | run r19 |
 | Utilization at start | 53% | 52.42% of a 95.58 x 382.32 um core, 4:1 | floorplan check on the frozen synthesis |
-| Placed setup WNS at SS, func, ideal clocks | -59 ps or better | 0 ps, TNS 0 (92,026 cells, 4 threads) | run r19 |
-| Global route overflow | 0 | 16,647 tracks, vertical layers in the band from 160 to 220 um | run r19 |
-| Detailed route | no violation | 294,043 violations after two iterations | run r19 |
+| Placed setup WNS at SS, func, ideal clocks | -59 ps or better | -46.5 ps, TNS -0.84 ns (92,608 cells, 4 threads, spread after repair) | run r20 |
+| Setup and hold after the tree, placement parasitics | 0 | setup -149.5 ps (TNS -8.69 ns), hold +7.2 ps (2,459 hold buffers) | run r20 |
+| Global route overflow | 0 | 696 tracks in a few spots of the middle band (16,647 in r19) | run r20 |
+| Slew after the global route repair, SS | 320 ps | 441 pins over, 2 over capacitance | run r20 |
+| Detailed route | no violation | 294,043 violations after two iterations; r20 not yet measured | run r19 |
 | Setup, all modes and corners | 0 | -618 ps at SS, -178 ps at TT (func); port outputs -123 ps | run r19 sign-off `slack` |
 | Hold, all modes and corners | 0 | -66 ps at SS, -89 ps at FF, the same endpoints in both modes | run r19 sign-off `slack`, scan mode rerun with the scan constraints of this commit |
 | Slew and capacitance | Liberty and SDC | 9,765 pins over 320 ps at SS, 70 over capacitance | run r19 sign-off `electrical` |
@@ -83,13 +86,15 @@ Closed so far:
 
 Open:
 
-- Global routing overflows in the middle of the strip. About 4,400 nets
-  cross the middle against about 5,100 vertical tracks, most of them the
-  walk slots' own buses to the paging caches at both ends, and the repair
-  buffers of the placed stage were packed where those nets run
-  (runs/r20_centre_band_probes.rst).
-- No repair on routed parasitics yet, so slew, capacitance and setup fail
-  at sign-off. Hold was repaired on placement parasitics only.
+- Global routing still overflows by 696 tracks in a few spots of the
+  middle band (run r20). About 4,400 nets cross the middle against about
+  5,100 vertical tracks, most of them the walk slots' own buses to the
+  paging caches at both ends. Spreading the repair buffers cut the overflow
+  from 16,647 tracks (runs/r20_centre_band_probes.rst,
+  runs/r20_spread_route.rst), but moved walk slot cells out of the middle
+  (82% between the paging-cache pairs, the floorplan check wants 85%).
+- Setup after global routing is -150.9 ps and hold -88.9 ps on routed
+  parasitics (run r20); no repair runs after detailed routing yet.
 - The tree does not place the port registers near the mean clock arrival.
 - The four-state check reads the RTL through Yosys, because Icarus cannot
   compile some of its constructs.
