@@ -312,6 +312,7 @@ module iommu_tb;
   int           aw_alone;                      // cycles AW waited with no write data offered
   int           flag_writes;
   int           flag_write_failures;
+  bit [4:0]     slot_write_ids[$];             // AW IDs of slot writes in order
   bit [31:0]    held_ids;                      // memory holds back reads of these IDs
   bit           held_beats[bit [46:0]];        // and reads of these beats
   int           id_reads[32];
@@ -1070,6 +1071,7 @@ module iommu_tb;
         if (id_busy[axi_awid] != 0)
           fail($sformatf("slot %0d issued a write with an access outstanding", axi_awid));
         id_busy[axi_awid]++;
+        slot_write_ids.push_back(axi_awid);
       end
       write_addresses.push_back('{id: axi_awid, address: axi_awaddr, lock: axi_awlock});
     end
@@ -2480,6 +2482,8 @@ module iommu_tb;
       word0[51:12] = sl_root[51:12];
       tables.write(table_page + 64, word0);
       tables.write(table_page + 72, 64'h003C);
+      tables.write(table_page + 128, word0);
+      tables.write(table_page + 136, 64'h003C);
       context_value[1] = (context_value[0] & ~64'h000F_FFFF_FFFF_F000) | {12'h0, directory[51:12], 12'h000};
     end
     flush_all();
@@ -2519,13 +2523,17 @@ module iommu_tb;
         wait_waits(waits + 1);
         end_change();
 
-        // the walk after the wait must use the new context entry
+        // The walks after the wait must use the new context entry. PASID 2
+        // exists only in the new directory and has no PASID cache entry, so
+        // its walk reads the directory named by the cached context entry.
         first = taken_count;
         send(domain_request(d, iova));
-        wait_taken(first + 1);
-        if (finished[$].completion.page != 40'h99_9000_07)
-          fail($sformatf("slot %0d, fetch released %0d cycles after the context read: walk after the flush returned %s",
-                         k, offset, completion_text(finished[$].completion)));
+        send(make_request(d.sid, 1, 20'h2, iova));
+        wait_taken(first + 2);
+        for (int i = finished.size() - 2; i < finished.size(); i++)
+          if (finished[i].completion.page != 40'h99_9000_07)
+            fail($sformatf("slot %0d, fetch released %0d cycles after the context read: walk of PASID %0h after the flush returned %s",
+                           k, offset, finished[i].request.pasid, completion_text(finished[i].completion)));
 
         begin_change();
         tables.write(context_entry, context_value[0]);
@@ -3024,7 +3032,72 @@ module iommu_tb;
                      FAULT_SL_TABLE_WRITE);
       free_slots();
     end
+    slot_write_order();
     note($sformatf("%0d flag writes, %0d failed exclusive writes", flag_writes, flag_write_failures));
+  endtask
+
+  // SLOT WRITE ORDER
+  // Every slot needs an Accessed update while AWREADY is held low. The first
+  // two writes fill the AW buffer, and slot 1 is kept at its leaf read until
+  // they have, so that it waits beside slots above the last buffered one.
+  // After AWREADY rises, the waiting slots must be granted round-robin,
+  // each after the previous grant in slot order.
+  task automatic slot_write_order();
+    domain_t   d;
+    bit [51:0] held;
+    bit        waiting[32];
+    longint    start;
+    int        index;
+    set_stamp();
+    d = make_domain(new_sid(), 20'h1, 1, 16'h0078);
+    map(d, path(5, 1, 1, 200));
+    expect_outcome("write order, caches warmed", domain_request(d, path(5, 1, 1, 200)), 0);
+
+    // leaves with A clear, each in a beat of its own
+    for (int k = 0; k < slots; k++)
+      map(d, path(5, 1, 1, 4 * k), 0, 0, FL_RW | FL_US);
+    held = leaf_entry(d, path(5, 1, 1, 4), 1);
+    held_beats[held[51:5]] = 1;
+    aw_mode = MODE_HOLD;
+    break_all_monitors();
+    slot_write_ids.delete();
+    index = taken_count;
+    for (int k = 0; k < slots; k++)
+      send(domain_request(d, path(5, 1, 1, 4 * k)));
+
+    // every exclusive read but slot 1's returns, then slot 1's
+    start = cycle;
+    for (int k = 0; k < slots; k++)
+      while (k != 1 && !monitor_valid[k] && cycle - start < 3000)
+        @(posedge clk);
+    wait_cycles(10);
+    held_beats.delete(held[51:5]);
+    while (!monitor_valid[1] && cycle - start < 3000)
+      @(posedge clk);
+    wait_cycles(10);
+    if (cycle - start >= 3000)
+      fail("write order: not every slot reached its exclusive write");
+    aw_mode = MODE_ALWAYS;
+    wait_taken(index + slots);
+
+    if (slot_write_ids.size() != slots) begin
+      fail($sformatf("write order: %0d slot writes, expected %0d", slot_write_ids.size(), slots));
+      return;
+    end
+    if (slot_write_ids[0] == 1 || slot_write_ids[1] == 1)
+      fail("write order: slot 1 wrote before the AW buffer was full, so the case did not form");
+    for (int i = 2; i < slots; i++)
+      waiting[slot_write_ids[i]] = 1;
+    for (int i = 2; i < slots; i++) begin
+      int expected = -1;
+      for (int step = 1; step <= slots && expected < 0; step++)
+        if (waiting[(slot_write_ids[i - 1] + step) % slots])
+          expected = (slot_write_ids[i - 1] + step) % slots;
+      if (slot_write_ids[i] != expected)
+        fail($sformatf("write order: slot %0d wrote after slot %0d while slot %0d was waiting, order %p",
+                       slot_write_ids[i], slot_write_ids[i - 1], expected, slot_write_ids));
+      waiting[slot_write_ids[i]] = 0;
+    end
   endtask
 
   // SETS (DR-5, DR-4)
@@ -3143,7 +3216,44 @@ module iommu_tb;
     for (int i = 0; i < 200; i++)
       send(domain_request(hit, 64'h0000_0000_0ABC_D000 + 64'(i % 6) * 4096));
     wait_quiet();
+
+    every_paging_set();
     check_status_registers();
+  endtask
+
+  // EVERY SET OF THE PAGING-STRUCTURE CACHES
+  // The lowest non-leaf entry of a 4 KB, 2 MB or 1 GB page is a level-2,
+  // level-3 or level-4 entry, and the address bits of its set index are
+  // stepped through every value. Once a walk has filled that set, the next
+  // walk of the page must read its leaf alone. Each page size has a domain
+  // with DID bits 3:0 of its own, so no other walk moves the level at which
+  // its probes start.
+  task automatic every_paging_set();
+    flush_all();
+    for (int first = 0; first < 2; first++)
+      for (int size = 0; size < 3; size++) begin
+        domain_t   d;
+        bit [63:0] pages[$];
+        int        index = taken_count;
+        set_stamp();
+        d = make_domain(16'h0F00 + 16'(first * 4 + size), 20'h15, first ? 1 : 2, 16'h0F10 + 16'(first * 4 + size));
+        for (int set = 0; set < (size == 0 ? 32 : 16); set++) begin
+          case (size)
+            0: pages.push_back(path(0, 1, set, 1));
+            1: pages.push_back(path(0, set, 1, 0));
+            default: pages.push_back(path(set, 0, 0, 0));
+          endcase
+          map(d, pages[$], first ? size : 0, first ? 0 : size);
+        end
+        foreach (pages[i])
+          send(domain_request(d, pages[i]));
+        wait_taken(index + pages.size());
+        wait_quiet();
+        foreach (pages[i])
+          expect_reads($sformatf("%s %0s page %0d, set filled by the walk before",
+                                 first ? "first-level" : "second-level", size == 0 ? "4 KB" : (size == 1 ? "2 MB" : "1 GB"),
+                                 i), domain_request(d, pages[i]), 1, 0);
+      end
   endtask
 
   // BACK-PRESSURE AND RANDOM TRAFFIC
