@@ -30,8 +30,8 @@ below).
 |---|---|---|---|
 | Testbench, twelve runs on the RTL | all pass | 12 of 12 (sign-off `bench` 16 of 16) | run r19 sign-off |
 | Testbench on the synthesized and final netlists | all pass | `gatesim` 24 of 24 | run r19 sign-off |
-| Mutants caught, all and control | 85% and 70% | `mutants` passed (6 survivors listed in the run's notes) | run r19 sign-off |
-| Coverage of lines and branches | 90% | 99.3% and 97.8% | `make test` at 2b7a003 |
+| Mutants caught, all and control | 85% and 70% | 100% and 85% (30 of 30, 17 of 20); the three control survivors are argued equivalent under the specified use (see Open) | `signoff run --only lock,design,bench,coverage,mutants -j 4` on the bench of 566d4ce |
+| Coverage of lines and branches, with the new bench tests | 90% | 99.3% and 98.0% | same run |
 | Translation interval times walk slots | at most 64 | 5.1 x 12 = 61.2 | run r19 sign-off `goals` |
 | Cells (estimate) | about 50,000 | 84,233 after synthesis, 92,026 placed, 96,535 after the tree, at 12 slots, the allowed count nearest the estimate | run r19 |
 | Removed cells in any netlist | 0 | 0 (synthesis, placed, tree, global route, final) | run r19, `check-final` |
@@ -96,6 +96,21 @@ Open:
 - Setup after global routing is -150.9 ps and hold -88.9 ps on routed
   parasitics (run r20); no repair runs after detailed routing yet.
 - The tree does not place the port registers near the mean clock arrival.
+- The paging caches start a probe at the level of the last hit or fill for
+  the domain's DID bits 3:0, so a walk of another domain with the same low
+  DID bits can make a fully cached walk read its upper levels again, and
+  refills dropped as duplicates never move the start back. The Interface
+  specification (section Caches) allows only the leaf reads there. A
+  scratch test showed three such walks with 3 paging reads where 1 is
+  allowed (DID 0F21 after a 1 GB walk of DID 0F31). It is not yet in the
+  bench, since the frozen RTL fails it. The fix needs an RTL change, whose
+  reason is this test.
+- Mutant survivors 91, 98 and 104 (a slot's `first_exec`, `table_pointer`
+  and `table_writable` written in cycles where nothing reads them) were
+  argued equivalent from the RTL and watched with a scratch monitor that
+  compared a mutated slot with a clean one wherever its outputs are used.
+  Survivor 104 is equivalent only while the rule of the Interface
+  specification (section Caches) on sharing a DID and PASID holds.
 - The four-state check reads the RTL through Yosys, because Icarus cannot
   compile some of its constructs.
 
