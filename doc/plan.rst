@@ -459,8 +459,12 @@ goes (about 20 minutes), legalizes and routes again. Without it the r19
 layout had 9,765 pins over the slew limit at sign-off. With the spread
 placement the global route overflow fell from 16,647 tracks (run r19) to
 696 (run r20), in a few spots of the middle band. Detailed routing runs on
-the saved guides at 12 threads for at most ten iterations, so that the
-stage ends within a working session. ASAP7's technology
+the saved guides at 12 threads for at most ten iterations. On r20 its
+first iteration left 158,805 violations in 43 minutes and its second
+121,569 in 60 minutes, mostly end-of-line keep-outs and shorts on M2 and M3
+in the middle band. The 0.05 reserve on M3 lets the global route count
+tracks there that pin access needs, so its small overflow overstates what
+the detailed router can use. ASAP7's technology
 LEF has no antenna rules, so no diodes are inserted. After routing every row
 is closed with plain filler cells of the three Vts, since the filler placer
 matches each gap to the implant of its neighbours. Decap cells carry M1

@@ -5,11 +5,10 @@ load_stage $out/8_groute.odb $repair_corner
 set block [ord::get_db_block]
 
 # DETAILED ROUTE
-# The guides of the global route are kept in the database. On the
-# overflowing route of r19 the first iteration took 55 minutes at 12 threads
-# and left 302,519 violations. With the middle of the strip spread out, the
-# router gets ten iterations (counted from 0), so that the stage ends within
-# a session and a routed database always exists to measure.
+# The guides of the global route are kept in the database. The router gets
+# ten iterations, counted from 0. On r20 the first took 43 minutes at 12
+# threads and left 158,805 violations and the second 60 minutes and 121,569,
+# mostly end-of-line keep-outs and shorts on M2 and M3 in the middle band.
 set_routing_layers -signal M2-M7 -clock [join $clock_layers -]
 detailed_route \
     -output_drc $out/reports/route_drc.rpt \

@@ -64,6 +64,45 @@ an enable from a register at 620 ps of clock latency into a slot's clock
 gate at 265 ps (376 ps of setup skew), which the tree leaves to the clock
 gates' subtrees.
 
+Detailed route
+--------------
+
+The detailed route started on the second global route at 12 threads, with
+up to ten iterations. It was in its third iteration when this record was
+written, and the end of the working session stops it before it writes a
+routed database::
+
+    [INFO DRT-0199]   Number of violations = 158805.
+    [INFO DRT-0267] cpu time = 07:59:11, elapsed time = 00:43:00, memory = 31565.80 (MB), peak = 33998.28 (MB)
+    [INFO DRT-0199]   Number of violations = 121569.
+    [INFO DRT-0267] cpu time = 11:11:09, elapsed time = 01:00:13, memory = 32648.16 (MB), peak = 38108.49 (MB)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - r19 violations
+     - r20 violations
+     - r20 time
+   * - 0
+     - 302,519
+     - 158,805
+     - 43 min
+   * - 1
+     - 294,043
+     - 121,569
+     - 60 min
+
+Half the violations are gone, but the rest are not a few spots. After the
+second iteration 52,510 were end-of-line keep-outs on M2 to M5 and 23,152
+shorts on M2 and M3, in the middle band where the global route still
+overflowed. The global route keeps only 0.05 of M3 in reserve, so it
+counts tracks there that the cell pins need, and its overflow of 696
+tracks overstates the room the detailed router finds. The next pass should
+give the middle band more room (a lower density there, or a larger
+reserve on M2 and M3 so that the global route sees the congestion) before
+the detailed route is judged again.
+
 Still open
 ----------
 

@@ -41,7 +41,7 @@ below).
 | Setup and hold after the tree, placement parasitics | 0 | setup -149.5 ps (TNS -8.69 ns), hold +7.2 ps (2,459 hold buffers) | run r20 |
 | Global route overflow | 0 | 696 tracks in a few spots of the middle band (16,647 in r19) | run r20 |
 | Slew after the global route repair, SS | 320 ps | 441 pins over, 2 over capacitance | run r20 |
-| Detailed route | no violation | 294,043 violations after two iterations; r20 not yet measured | run r19 |
+| Detailed route | no violation | 121,569 violations after two iterations (294,043 in r19), stopped in the third | run r20 |
 | Setup, all modes and corners | 0 | -618 ps at SS, -178 ps at TT (func); port outputs -123 ps | run r19 sign-off `slack` |
 | Hold, all modes and corners | 0 | -66 ps at SS, -89 ps at FF, the same endpoints in both modes | run r19 sign-off `slack`, scan mode rerun with the scan constraints of this commit |
 | Slew and capacitance | Liberty and SDC | 9,765 pins over 320 ps at SS, 70 over capacitance | run r19 sign-off `electrical` |
@@ -93,6 +93,12 @@ Open:
   from 16,647 tracks (runs/r20_centre_band_probes.rst,
   runs/r20_spread_route.rst), but moved walk slot cells out of the middle
   (82% between the paging-cache pairs, the floorplan check wants 85%).
+- The detailed route of r20 left 121,569 violations after two iterations
+  (an hour each), mostly end-of-line keep-outs and shorts on M2 and M3 in
+  the middle band. The global route's small M3 reserve hides how little
+  room pin access leaves there, so the next pass gives the middle band more
+  room before routing again. The sign-off figures above are still those of
+  r19.
 - Setup after global routing is -150.9 ps and hold -88.9 ps on routed
   parasitics (run r20); no repair runs after detailed routing yet.
 - The tree does not place the port registers near the mean clock arrival.
