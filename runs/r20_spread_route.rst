@@ -68,9 +68,9 @@ Detailed route
 --------------
 
 The detailed route started on the second global route at 12 threads, with
-up to ten iterations. It was in its third iteration when this record was
-written, and the end of the working session stops it before it writes a
-routed database::
+up to ten iterations. We stopped it in its third iteration, after about
+2 hours 10 minutes, to free the machine for the checks of this pass, so no
+routed database was written::
 
     [INFO DRT-0199]   Number of violations = 158805.
     [INFO DRT-0267] cpu time = 07:59:11, elapsed time = 00:43:00, memory = 31565.80 (MB), peak = 33998.28 (MB)
