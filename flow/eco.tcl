@@ -23,7 +23,7 @@ report_tns
 report_wns
 unset_case_analysis [get_ports scan_en]
 report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators -format end_slack
+report_check_types -max_slew -max_capacitance -violators
 
 # CELLS BEFORE
 # Every cell that the repair adds, resizes or moves has its nets rerouted.
