@@ -51,6 +51,12 @@ module paging_cache
         logic [47:12] address;
     } key_t;
 
+    typedef struct packed {
+        logic [15:0]  did;
+        logic [19:0]  pasid;
+        logic [47:12] address;
+    } probe_t;
+
     // Each level owns its own sets: level 2 the upper 32, level 3 and level 4
     // 16 each, so a probe of one set reads one level.
     function automatic logic [5:0] set_of(input key_t key);
@@ -80,6 +86,22 @@ module paging_cache
 
     function automatic logic way_matches(input way_t way, input key_t key);
         return {way.level, way.did, way.pasid, way.address} == key;
+    endfunction
+
+    // Start entries are indexed by the low bits of the DID and PASID mix and
+    // of the 1 GB region, taken whole rather than folded, so that eight
+    // consecutive DIDs and four consecutive regions get separate entries.
+    function automatic logic [4:0] start_index(input logic [15:0] did, input logic [19:0] pasid,
+                                               input logic [47:12] address);
+        logic [2:0] mix;
+        mix = did[2:0] ^ (FIRST_LEVEL ? pasid[2:0] : 3'b000);
+        return {mix, address[31:30]};
+    endfunction
+
+    // Levels 2, 3 and 4 differ in bits 1:0, and bit 2 is set for level 4
+    // alone, so the start table keeps two bits of each.
+    function automatic logic [2:0] start_of(input logic [1:0] code);
+        return {~code[1], code};
     endfunction
 
     // MACROS
@@ -116,7 +138,7 @@ module paging_cache
     assign read_way[3] = way_t'(high_read_data[255:128]);
 
     logic [3:0] way_valid [64];
-    logic [2:0] start_level [16];    // level of the last hit or fill, by DID bits 3:0
+    logic [1:0] start_level [32];    // lowest level filled since the last clear
 
     // PROBE QUEUE
     logic                 compare_valid;
@@ -125,7 +147,7 @@ module paging_cache
     logic [SLOT_BITS-1:0]  probe_slot;
     logic                  queued_valid;
     logic [SLOT_BITS-1:0]  queued_slot;
-    key_t                  queued_key;
+    probe_t                queued_key;
     logic                  retry_valid;
     logic [SLOT_BITS-1:0]  retry_slot;
     key_t                  retry_key;
@@ -171,9 +193,22 @@ module paging_cache
     always_ff @(posedge clk) begin
         if (queue_load) begin
             queued_slot <= probe_slot;
-            queued_key <= masked_key(start_level[probe_did[3:0]], probe_did, probe_pasid, probe_address);
+            queued_key.did <= probe_did;
+            queued_key.pasid <= probe_pasid;
+            queued_key.address <= probe_address;
         end
     end
+
+    // START LEVEL
+    // A probe starts at the lowest level that a fill has written for its
+    // entry since the last clear and climbs on a miss, so it never starts
+    // above an entry that is still cached. The table is read in the read
+    // cycle to keep it off the slot chain in front of queued_key.
+    logic [2:0] queued_start;
+    key_t       start_key;
+
+    assign queued_start = start_of(start_level[start_index(queued_key.did, queued_key.pasid, queued_key.address)]);
+    assign start_key = masked_key(queued_start, queued_key.did, queued_key.pasid, queued_key.address);
 
     // PROBE COMPARE
     logic [3:0]           compare_hit;
@@ -222,7 +257,7 @@ module paging_cache
     always_ff @(posedge clk) begin
         if (probe_read) begin
             compare_slot <= retry_valid ? retry_slot : queued_slot;
-            compare_key <= retry_valid ? retry_key : queued_key;
+            compare_key <= retry_valid ? retry_key : start_key;
         end
         if (compare_valid && !(|compare_hit)) begin
             retry_slot <= compare_slot;
@@ -268,6 +303,7 @@ module paging_cache
     logic [3:0]                 pending_permissions;
     logic [GENERATION_BITS-1:0] pending_generation;
     logic [5:0]                 pending_set;
+    logic [4:0]                 pending_start;
     logic [5:0]                 fill_set;
     logic [3:0]                 fill_set_valid;
     logic                       fill_current;
@@ -291,6 +327,7 @@ module paging_cache
     assign fill_load = (|fill_request) & (fill_state == F_IDLE);
     assign fill_grant = fill_load ? fill_choice : '0;
     assign pending_set = set_of(pending_key);
+    assign pending_start = start_index(pending_key.did, pending_key.pasid, pending_key.address);
     assign fill_current = (pending_generation == generation) & ~flush;
     assign fill_port = (fill_state == F_READ) | (fill_state == F_WRITE);
 
@@ -344,7 +381,7 @@ module paging_cache
         port_enable = 1'b0;
         low_write = 1'b0;
         high_write = 1'b0;
-        port_address = set_of(retry_valid ? retry_key : queued_key);
+        port_address = set_of(retry_valid ? retry_key : start_key);
         port_write_data = victim[0] ? {new_way, kept_way} : {kept_way, new_way};
         if (fill_state == F_READ) begin
             port_enable = 1'b1;
@@ -368,8 +405,8 @@ module paging_cache
             for (int s = 0; s < 64; s++) begin
                 way_valid[s] <= 4'h0;
             end
-            for (int d = 0; d < 16; d++) begin
-                start_level[d] <= 3'd2;
+            for (int d = 0; d < 32; d++) begin
+                start_level[d] <= 2'b00;
             end
         end else begin
             case (fill_state)
@@ -395,20 +432,21 @@ module paging_cache
                 default: begin
                     if (fill_current) begin
                         way_valid[fill_set][victim] <= 1'b1;
-                        start_level[pending_key.did[3:0]] <= pending_key.level;
+                        if (pending_key.level < start_of(start_level[pending_start])) begin
+                            start_level[pending_start] <= pending_key.level[1:0];
+                        end
                     end
                     fill_state <= F_IDLE;
                 end
             endcase
 
-            if (compare_valid && (|compare_hit)) begin
-                start_level[compare_key.did[3:0]] <= compare_key.level;
-            end
-
             if (flush) begin
                 generation <= generation + GENERATION_BITS'(1);
                 for (int s = 0; s < 64; s++) begin
                     way_valid[s] <= 4'h0;
+                end
+                for (int d = 0; d < 32; d++) begin
+                    start_level[d] <= 2'b00;
                 end
             end
         end

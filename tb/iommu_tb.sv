@@ -3874,6 +3874,10 @@ module iommu_tb;
       note($sformatf("%s: the held walk made %0d paging reads, so it found some entries cached", kind_name, paging));
     read_latency_min = 4;
     read_latency_max = 4;
+    // The 2 MB page lies in a 2 MB region that no walk above has read, so
+    // its own non-leaf entries (and for nested, the second-level entries of
+    // its output address) are cached by a warm walk before the checks.
+    warm_walk(d, sized_page(1));
     end_warm($sformatf("%s duplicate refills, DID %04h", kind_name, did));
 
     last = "refills dropped as duplicates";
