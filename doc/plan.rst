@@ -156,6 +156,41 @@ limit of one request every two cycles is not the bound. The figure scales
 with the slot count, so the product of the measured interval and the slot
 count is the figure of merit (at most 64).
 
+Paging-cache start level
+------------------------
+
+A probe reads one set of one level per cycle, since every level owns its own
+sets. It starts at a predicted level and climbs one level on each miss, up to
+level 4, and the first hit is the lowest cached entry at or above the
+start. The Interface specification (section Caches) allows only the leaf
+reads when every non-leaf entry is cached, so the start must never lie above
+the lowest cached level of the walk's address.
+
+Each cache keeps a start table of 32 two-bit entries, indexed by the low
+three bits of the DID and PASID mix and address bits 31:30 (the 1 GB
+region). A fill that is written lowers its entry to the fill's level when
+that is lower; nothing else raises an entry but a clear, which sets every
+entry to level 4 together with the way valid bits. A cached entry of level
+2 or 3 lowered the table entry of its own DID, PASID and 1 GB region when it
+was written, and every address that it covers has that index; level 4 is
+the highest start anyway. So the start never lies above the lowest cached
+entry of an address. It can lie below, after an eviction or when two
+domains or regions share an index. Either costs probe cycles but never a paging read. A first
+table, one level per DID bits 3:0 set by the last hit or fill, started
+above cached entries after a larger-page walk of the same index (bench run
+``leaf_reads``).
+
+The table is read in the probe's read cycle, from the raw key held in the
+probe queue, so that the slot chain into the queue register carries no
+lookup or masking (about 240 ps of the worst path after the tree in run
+r22). The read cycle then holds the table read, the key masking and the set
+function in front of the macro address.
+
+On the bench the table keeps the workload interval at 5.10 cycles and the
+large-page interval at 5.15. A scratch bench run (not kept) with domains
+chosen to share table entries reached 5.94 cycles (71 against 64); the bench's workload does
+not do that, and the figure stands as a known weakness of the table size.
+
 Walk slots and size
 -------------------
 
@@ -705,6 +740,12 @@ first pass: about 4,440 nets across the middle of the strip against about
 iterations (r20). The function and the cycle counts are unchanged, and the
 outline stays frozen. The chained RTL synthesizes to 83,643 cells (84,233
 before), which fill 52.10% of the core at the start of placement.
+
+It was changed again at the commit of the start table (section Paging-cache
+start level). Its reasons are the failing bench run ``leaf_reads`` and the
+setup paths after the tree in run r22. The paging reads of a walk whose
+entries are all cached fall to the leaf reads; the cycle counts of other
+walks are unchanged on the bench.
 
 An RTL change from here on needs a reason from a report, a review finding
 or a failing test, and its commit and run record name that reason.

@@ -31,11 +31,11 @@ r19. Every miss is listed in signoff/pending with its figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Testbench, twelve runs on the RTL | all pass | 11 of 12 on the chained RTL (sign-off `bench` 15 of 16): `leaf_reads` fails, a listed miss (see Open) | `make test` on 43140cd |
+| Testbench, twelve runs on the RTL | all pass | 12 of 12 (sign-off `bench` 16 of 16) | `signoff run --only lock,design,bench,coverage,mutants` on 9d99846 |
 | Testbench on the synthesized and final netlists | all pass | `gatesim` 24 of 24 | run r19 sign-off |
-| Mutants caught, all and control | 85% and 70% | not drawn while `leaf_reads` fails; on the chained RTL with the bench before `leaf_reads`, 29 of 30 and 17 of 20 | `signoff run --only lock,design,bench,coverage,mutants` on aeefa59 |
-| Coverage of lines and branches | 90% | not measured while `leaf_reads` fails; 99.3% and 98.0% on the same run as above | same run |
-| Translation interval times walk slots | at most 64 | 5.10 x 12 = 61.2 (large pages 5.15) | `make test` on 43140cd |
+| Mutants caught, all and control | 85% and 70% | 29 of 30 (96.7%) and 17 of 20 (85%); survivors 31, 103, 111 and 112 (see Open) | same run |
+| Coverage of lines and branches | 90% | 99.3% and 98.0% | same run |
+| Translation interval times walk slots | at most 64 | 5.10 x 12 = 61.2 (large pages 5.15) | same run |
 | Cells (estimate) | about 50,000 | 82,005 after synthesis, 89,942 placed, 92,816 after the tree, 93,218 at global route, at 12 slots, the allowed count nearest the estimate | run r22 |
 | Removed cells in any netlist | 0 | 0 (synthesis, placed, tree, global route) | run r22 |
 | SLVT share | at most 25% | 3.4% placed, 5.8% after the tree, 5.9% at global route | run r22 |
@@ -99,27 +99,11 @@ Closed so far:
 
 Open:
 
-- The paging-structure caches start a probe at a level kept per DID bits
-  3:0, so a walk whose non-leaf entries are all cached reads upper levels
-  again after a larger-page walk of its own domain, or of another domain
-  with the same low DID bits, and refills dropped as duplicates never move
-  the start back. The Interface specification (section Caches) allows only
-  the leaf reads. The bench run `leaf_reads` checks this in 62 cases and
-  fails on the current RTL (3 paging reads where 1 is allowed, 6 where 2
-  are allowed for nested walks). It stays in as a listed miss. While it
-  fails, the sign-off command measures neither coverage nor mutants, which
-  are listed too with their figures without that run. A fix that only
-  lowers the start level kept the rule but raised the large-page interval
-  from 5.15 to 5.67 cycles (68 against 64). A second one, a start table by
-  DID and PASID mix and 1 GB region read in the probe's read cycle, kept
-  both intervals but still failed `leaf_reads` (3 paging reads where 2 are
-  allowed for a nested 2 MB walk after a 4 KB walk of its own domain), so
-  it was not merged.
-- Setup after the tree is -118.9 ps (run r22). The worst paths run from a
-  slot's request to a paging-cache arbiter, back as the choice and along
-  the chain into the probe or fill key register, and then through the
-  start-level lookup and key masking, about 240 ps after the chain. Moving
-  that lookup into the read cycle is the next RTL change.
+- Setup after the tree was -118.9 ps in run r22, on paths from a slot's
+  request to a paging-cache arbiter, back along the chain into the probe
+  key register and through the start-level lookup and key masking. That
+  lookup now sits in the probe's read cycle (RTL 9d99846, doc/plan.rst
+  section Paging-cache start level); run r23 is its layout run.
 - The cut at 160 um is at 50.3% of the free vertical tracks after the
   placed stage's repair (47.8% at global placement), and the global route
   has 5 tracks of overflow.
@@ -130,12 +114,15 @@ Open:
   aim of about 350 ps.
 - The hand-off views (`make views`, `make check-views`) were built and
   checked only on the r19 database (runs/views_r19.rst).
-- Mutant survivors 91, 98 and 104 of the earlier draw (a slot's
-  `first_exec`, `table_pointer` and `table_writable` written in cycles where
-  nothing reads them) were argued equivalent from the RTL and watched with a
-  scratch monitor. Survivor 104 is equivalent only while the rule of the
-  Interface specification (section Caches) on sharing a DID and PASID
-  holds. The chained RTL's draw has not been taken with the current bench.
+- Mutant survivors of the draw on 9d99846 (both rates above their
+  limits): 31, a slot's `waiting` flag false in the second-level probe
+  wait, in slot 8; 103, `table_writable` as if every PASID entry were
+  second-level only, in slot 9; 111, `fill_after_translation` with
+  `first_here` inverted, in slot 7; 112, `second_read` not cleared by the
+  core reset, in slot 11. Why the bench misses each has not been analysed
+  yet, and none has a test of its own.
+  Survivors 91, 98 and 104 of the draw before the slot chains were argued
+  equivalent from the RTL and watched with a scratch monitor.
 - The four-state check reads the RTL through Yosys, because Icarus cannot
   compile some of its constructs.
 
