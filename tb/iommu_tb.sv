@@ -2878,8 +2878,94 @@ module iommu_tb;
     read_latency_max = 4;
   endtask
 
+  // A second-level walk in slot k meets two PASID-based descriptors, which
+  // keep the second-level cache. Earlier walks leave the probe's start level
+  // at 2 while only the level-4 entry on the path is cached, so the probe
+  // climbs three levels and its result comes late enough to meet the
+  // restarted walk. The first fetch is released at each cycle from the
+  // acceptance to past the level-3 read's AR handshake, and memory holds that
+  // read until both broadcasts have gone. The walk must never have two reads
+  // outstanding and must complete once. Each step walks a new level-3 index
+  // under the same start entry, so the steps need no flush, and the blockers
+  // match no descriptor and stay for the whole sweep.
+  task automatic invalidate_probe_climb(int k);
+    domain_t   d;
+    bit [63:0] iova;
+    bit [51:0] address;
+    bit [46:0] l3_beat;
+    bit [46:0] held[$];
+    int        fetched;
+    int        first;
+    int        way;
+
+    set_stamp();
+    d = make_domain(16'h3D00 + 16'(k), 20'h1, 2, 16'h0042 + 16'(k) * 16'h0100);
+    for (int i = 1; i < 128; i += 4)
+      map(d, path(0, i, 0, 0));
+    read_latency_min = 2;
+    read_latency_max = 2;
+    if (k > 0)
+      occupy_warm(k);
+    send_descriptor(descriptor(2, 2, d.did));
+    first = taken_count;
+    send(domain_request(d, path(0, 1, 0, 0)));
+    wait_taken(first + 1);
+
+    // acceptance to the level-3 AR handshake, without descriptors
+    begin
+      int     accepted = accepted_count;
+      longint start;
+      address = tables.sl_entry(d.sl_root, path(0, 5, 0, 0), 3);
+      watched_beat = address[51:5];
+      watched_issued_at = -1;
+      first = taken_count;
+      send(domain_request(d, path(0, 5, 0, 0)));
+      wait (accepted_count > accepted);
+      start = cycle;
+      wait_taken(first + 1);
+      way = int'(watched_issued_at - start);
+      watched_beat = '0;
+    end
+
+    // every pair is queued at once, and memory holds the first fetch of each
+    fetched = descriptors_fetched;
+    for (int delay = 0; delay <= way + 2; delay++) begin
+      held.push_back(next_queue_beat());
+      held_fetch[held[$]] = 1;
+      queue_descriptor(descriptor(6, 0, d.did, d.pasid));
+      queue_descriptor(descriptor(6, 0, d.did, d.pasid));
+    end
+    ring();
+
+    foreach (held[delay]) begin
+      int accepted = accepted_count;
+      iova = path(0, 9 + 4 * delay, 0, 0);
+      address = tables.sl_entry(d.sl_root, iova, 3);
+      l3_beat = address[51:5];
+      first = taken_count;
+      wait (descriptors_fetched == fetched + 2 * delay && fetch_outstanding);
+      held_beats[l3_beat] = 1;
+      send(domain_request(d, iova));
+      wait (accepted_count > accepted);
+      wait_cycles(delay);
+      release_fetch(held[delay]);
+      wait (descriptors_fetched == fetched + 2 * delay + 2);
+      wait_cycles(40);
+      held_beats.delete(l3_beat);
+      wait_taken(first + 1);
+      wait_cycles(10);
+      if (taken_count != first + 1)
+        fail($sformatf("slot %0d, climbing probe, first fetch at %0d: %0d completions", k, delay, taken_count - first));
+    end
+    if (k > 0)
+      free_slots();
+    note($sformatf("climbing probe in slot %0d: level-3 AR %0d cycles after the acceptance", k, way));
+    read_latency_min = 4;
+    read_latency_max = 4;
+  endtask
+
   task automatic test_invalidate();
-    cycle_limit = 240000;
+    cycle_limit = 300000;
     read_latency_min = 4;
     read_latency_max = 4;
     start_unit(1, 2);
@@ -2911,9 +2997,11 @@ module iommu_tb;
     wait_quiet();
     check_status_registers();
 
-    // descriptor matching in each slot
-    for (int k = 0; k < slots; k++)
+    // descriptor matching and a climbing second-level probe in each slot
+    for (int k = 0; k < slots; k++) begin
       slot_invalidations(k);
+      invalidate_probe_climb(k);
+    end
     drain_queue();
     wait_quiet();
     check_status_registers();
