@@ -31,11 +31,11 @@ r19. Every miss is listed in signoff/pending with its figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Testbench, twelve runs on the RTL | all pass | 12 of 12 (sign-off `bench` 16 of 16) | `signoff run --only lock,design,bench,coverage,mutants` on 9d99846 |
+| Testbench, twelve runs on the RTL | all pass | 12 of 12 (sign-off `bench` 16 of 16) | `signoff run --only bench` on the bench of fd75eca |
 | Testbench on the synthesized and final netlists | all pass | `gatesim` 24 of 24 | run r19 sign-off |
-| Mutants caught, all and control | 85% and 70% | 29 of 30 (96.7%) and 17 of 20 (85%); survivors 31, 103, 111 and 112 (see Open) | same run |
-| Coverage of lines and branches | 90% | 99.3% and 98.0% | same run |
-| Translation interval times walk slots | at most 64 | 5.10 x 12 = 61.2 (large pages 5.15) | same run |
+| Mutants caught, all and control | 85% and 70% | 30 of 30 (100%) and 17 of 20 (85%); survivors 103, 111 and 112 argued equivalent (see Open) | `signoff run --only mutants` on the bench of fd75eca (same draw) |
+| Coverage of lines and branches | 90% | 99.3% and 98.0% | `signoff run --only lock,design,bench,coverage,mutants` on 9d99846 |
+| Translation interval times walk slots | at most 64 | 5.10 x 12 = 61.2 (large pages 5.15) | `signoff run --only lock,design,bench,coverage,mutants` on 9d99846 |
 | Cells (estimate) | about 50,000 | 82,005 after synthesis, 89,942 placed, 92,816 after the tree, 93,218 at global route, at 12 slots, the allowed count nearest the estimate | run r22 |
 | Removed cells in any netlist | 0 | 0 (synthesis, placed, tree, global route) | run r22 |
 | SLVT share | at most 25% | 3.4% placed, 5.8% after the tree, 5.9% at global route | run r22 |
@@ -114,13 +114,32 @@ Open:
   aim of about 350 ps.
 - The hand-off views (`make views`, `make check-views`) were built and
   checked only on the r19 database (runs/views_r19.rst).
-- Mutant survivors of the draw on 9d99846 (both rates above their
-  limits): 31, a slot's `waiting` flag false in the second-level probe
-  wait, in slot 8; 103, `table_writable` as if every PASID entry were
-  second-level only, in slot 9; 111, `fill_after_translation` with
-  `first_here` inverted, in slot 7; 112, `second_read` not cleared by the
-  core reset, in slot 11. Why the bench misses each has not been analysed
-  yet, and none has a test of its own.
+- Survivor 31 of the draw on 9d99846 (a slot that leaves its second-level
+  probe wait without draining the probe result, in slot 8) is caught by the
+  invalidate run, whose climbing-probe case now runs in every slot.
+  Survivors 103, 111 and 112 are argued equivalent from the RTL. This is an
+  argument and not a proof. With each of them on, the port trace of every
+  run matches the unmutated design's cycle for cycle.
+  - 103, slot 9 keeps `table_writable` from its previous walk when a
+    first-level or nested walk has read its PASID entry from memory. A
+    nested walk sets the flag again from its first-level probe hit, or from
+    the second-level walk of its first table, before any first-level entry
+    is checked. A first-level-only walk only copies the flag into the
+    first-level cache, where only a nested walk of the same DID and PASID
+    can read it. It is equivalent only while the rule of the Interface
+    specification (section Caches) on sharing a DID and PASID holds. A
+    scratch case that breaks the rule ends with fault 0x21 where the design
+    gives 0x19.
+  - 111, slot 7 clears `fill_after_translation` in the cycles of its
+    first-level probe wait that carry no result, instead of in the result's
+    cycle. A result reaches the slot two cycles after it enters the wait at
+    the earliest (three in the south half), and the drain keeps the result
+    of an abandoned probe out of any later wait. The flag is read only in
+    the second-level walk that follows the wait, and a walk restarted
+    during the wait passes the wait again first.
+  - 112, slot 11 loads `second_read` while the core reset is asserted. The
+    reset leaves the slot idle, and every walk writes the flag at its
+    second-level probe result before an entry check or a fill reads it.
   Survivors 91, 98 and 104 of the draw before the slot chains were argued
   equivalent from the RTL and watched with a scratch monitor.
 - The four-state check reads the RTL through Yosys, because Icarus cannot
