@@ -36,23 +36,23 @@ r19. Every miss is listed in signoff/pending with its figure.
 | Mutants caught, all and control | 85% and 70% | 30 of 30 (100%) and 17 of 20 (85%); survivors 103, 111 and 112 argued equivalent (see Open) | `signoff run --only mutants` on the bench of fd75eca (same draw) |
 | Coverage of lines and branches | 90% | 99.3% and 98.0% | `signoff run --only lock,design,bench,coverage,mutants` on 9d99846 |
 | Translation interval times walk slots | at most 64 | 5.10 x 12 = 61.2 (large pages 5.15) | `signoff run --only lock,design,bench,coverage,mutants` on 9d99846 |
-| Cells (estimate) | about 50,000 | 82,005 after synthesis, 89,942 placed, 92,816 after the tree, 93,218 at global route, at 12 slots, the allowed count nearest the estimate | run r22 |
-| Removed cells in any netlist | 0 | 0 (synthesis, placed, tree, global route) | run r22 |
-| SLVT share | at most 25% | 3.4% placed, 5.8% after the tree, 5.9% at global route | run r22 |
-| Utilization at start | 53% | 52.10% of the frozen 95.58 x 382.32 um core, 4:1 | floorplan check, run r22 |
-| Nets across the slot region, every 20 um | at most half the free vertical tracks | 47.8% at global placement, 50.3% at 160 um after repair (82% in r20) | `make check-cuts`, run r22 |
-| Placed setup WNS at SS, func, ideal clocks | -59 ps or better | -164.6 ps, TNS -47.9 ns | run r22 |
-| Setup and hold after the tree, placement parasitics | -59 ps or better, 0 | setup -118.9 ps (TNS -9.15 ns), hold +6.4 ps (1,722 hold buffers) | run r22 |
-| Clock tree at SS | about 350 ps insertion, 60 ps skew, 90 ps slew | 459 to 538 ps (mean 503), 47.8 ps worst register skew, 87.7 ps worst tree pin slew | `make check-clock`, run r22 |
-| Global route overflow | 0 at the platform's reserve | 5 tracks (16,647 in r19) | run r22 |
-| Setup and hold at global route parasitics, after repair | 0 | setup -34.9 ps (TNS -6.0 ns), hold +5.9 ps | run r22 |
-| Slew after the global route repair, SS | 320 ps | about 45 pins over, worst 361 ps | run r22 |
+| Cells (estimate) | about 50,000 | 82,709 after synthesis, 90,636 placed, 93,278 after the tree, 93,554 at global route, at 12 slots, the allowed count nearest the estimate | run r23 |
+| Removed cells in any netlist | 0 | 0 (synthesis, placed, tree, global route) | run r23 |
+| SLVT share | at most 25% | 3.2% placed, 4.9% after the tree, 5.0% at global route | run r23 |
+| Utilization at start | 53% | 52.21% of the frozen 95.58 x 382.32 um core, 4:1 | floorplan check, run r23 |
+| Nets across the slot region, every 20 um | at most half the free vertical tracks | 49.9% at 160 um on the placed database (50.3% in r22, 82% in r20) | `make check-cuts`, run r23 |
+| Placed setup WNS at SS, func, ideal clocks | -59 ps or better | -194.2 ps, TNS -67.6 ns (r22 -164.6 ps) | run r23 |
+| Setup and hold after the tree, placement parasitics | -59 ps or better, 0 | setup -201.0 ps (TNS -46.5 ns), hold +8.0 ps (r22 -118.9 ps) | run r23 |
+| Clock tree at SS | about 350 ps insertion, 60 ps skew, 90 ps slew | 459 to 530 ps (mean 502), 52.9 ps worst register skew, 84.6 ps worst tree pin slew | `make check-clock`, run r23 |
+| Global route overflow | 0 at the platform's reserve | 7 tracks (5 in r22, 16,647 in r19) | run r23 |
+| Setup and hold at global route parasitics, after repair | 0 | setup -47.2 ps (TNS -0.47 ns), hold +6.5 ps (r22 -34.9 ps, TNS -6.0 ns) | run r23 |
+| Slew after the global route repair, SS | 320 ps | 124 pins over, worst 389 ps | run r23 |
 | Detailed route | no violation | 51,619 violations after the first iteration and 12,223 after the second (39 and 42 min at 8 threads; 158,805 and 121,569 in r20), still running at this commit | run r22 |
 | Setup, all modes and corners | 0 | -618 ps at SS, -178 ps at TT (func); port outputs -123 ps | run r19 sign-off `slack` |
 | Hold, all modes and corners | 0 | -66 ps at SS, -89 ps at FF, the same endpoints in both modes | run r19 sign-off `slack` |
 | Slew and capacitance | Liberty and SDC | 9,765 pins over 320 ps at SS, 70 over capacitance | run r19 sign-off `electrical` |
 | Clock slew at registers, TT | 60 ps | 41 of 11,463 pins over (545.7 ps worst, on shorted clock nets) | run r19 sign-off `clocks` |
-| Port register clock skew | 5% of the period | 122 ps from the mean at SS (409 of 1,264 over 58.8 ps); 44.0 ps at most on the r22 tree at placement estimates | run r19 sign-off `clocks`; run r22 |
+| Port register clock skew | 5% of the period | 122 ps from the mean at SS (409 of 1,264 over 58.8 ps); 43.0 ps at most on the r23 tree at placement estimates | run r19 sign-off `clocks`; run r23 |
 | Static IR drop | at most 2.5% per rail | passed | run r19 sign-off `ir` |
 | DRC, LVS | no error class beyond a stock block's | DRC 19 rule classes over; LVS 1,589 shorts | run r19 sign-off `drc`, `lvs` |
 | Equivalence, final to synthesized netlist | proved | passed | run r19 sign-off `equiv` |
