@@ -16,6 +16,13 @@ proc extract_both_corners {spef} {
     read_spef -corner FF $spef
 }
 
+# The resizer takes its estimates from global routes, so the router runs
+# again in this session first, at the global route stage's reserve. Every
+# net keeps its extracted parasitics, which are read last, until the repair
+# changes it.
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 5 -allow_congestion
+estimate_parasitics -global_routing
 extract_both_corners $out/9_route.spef
 set_case_analysis 0 [get_ports scan_en]
 puts "eco: before repair"
@@ -25,18 +32,36 @@ unset_case_analysis [get_ports scan_en]
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-# CELLS BEFORE
-# Every cell that the repair adds, resizes or moves has its nets rerouted.
+# CELLS AND NETS BEFORE
+# Every net whose pins change, or that touches a cell that the repair adds,
+# resizes or moves, is routed again. Pin swaps and gate clones change the
+# pins of a net without touching its driver.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
 }
 
 # REPAIR
 # Design repair first, then setup in the functional mode with scan_en held
 # low, then hold at SS and FF with scan_en free, so that shift paths are
 # repaired too. Unrepaired nets keep their extracted parasitics.
-global_route -start_incremental
 repair_design -verbose
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -max_passes 10 -verbose
@@ -86,6 +111,20 @@ foreach inst [$block getInsts] {
         }
     }
 }
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [dict exists $changed $name]} {
+        continue
+    }
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set changed $name $net
+    }
+}
+
+# INCREMENTAL ROUTE
+# The changed nets lose their detailed wires. A second global route gives
+# them guides, and the detailed router routes them inside the kept wires of
+# every other net.
 set destroyed 0
 dict for {name net} $changed {
     set wire [$net getWire]
@@ -96,9 +135,8 @@ dict for {name net} $changed {
 }
 puts "eco: [dict size $changed] nets touched, $destroyed wires removed"
 global_connect
-
-# INCREMENTAL ROUTE
-global_route -end_incremental -congestion_report_file $out/reports/congestion_eco.rpt
+global_route -congestion_iterations 5 -allow_congestion \
+    -congestion_report_file $out/reports/congestion_eco.rpt
 detailed_route \
     -output_drc $out/reports/eco_drc.rpt \
     -or_seed 1 \
