@@ -87,5 +87,95 @@ an ``axi_wdata`` port register, which is clocked 96 ps before the launching
 slot flop, since output port registers sit on the early side of the port
 window.
 
-Not checked in this run: the detailed route and everything after it are in
-the run's detailed-route record below, when it has one.
+Detailed route
+--------------
+
+The detailed route ran on the global route database at 12 threads with
+nothing else beside it, with the settings of flow/droute.tcl (ten
+iterations, seed 1). It ended with no violation after 2 h 8 min (pin access
+6.5 min, routing 1 h 59 min, peak memory 34.9 GB).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations
+     - Minutes
+   * - 0
+     - 53,534 (18,900 M2 end-of-line keep-outs, 5,333 M2 shorts)
+     - 28
+   * - 1
+     - 12,843
+     - 33
+   * - 2
+     - 11,237
+     - 27
+   * - 3
+     - 581
+     - 15
+   * - 4
+     - 67
+     - 3
+   * - 5 to 9
+     - 36, 29, 26, 26, 0
+     - 13 together
+
+The route has 1,115,085 um of wire and 1,290,517 vias. The first three
+iterations follow r22's (51,619 and 12,223 after iterations 0 and 1 at 8
+threads), so the r22 route would likely have converged the same way; it was
+stopped in its third iteration to free the machine for this one.
+
+Post-route ECO
+--------------
+
+The ECO stage (flow/eco.tcl at commit of this record) stopped in its first
+repair. Its figures on the extracted parasitics of the routed database, at
+SS with ``scan_en`` held low for setup and free for hold::
+
+    eco: before repair
+    tns max -30276.84
+    wns max -114.93
+    worst slack min 0.02
+
+and 855 pins over the slew or capacitance limits (worst 491.7 ps at
+``u_context_cache.entry_write_data[30]``). Setup lost about 68 ps from the
+global route's figure (-47.2 ps), so the global route's parasitics are
+optimistic here, while hold held.
+
+``repair_design`` then stopped with::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin
+    'u_walker.slot[6].u_slot/first_fill_fields[112]$_DFFE_PP_/QN' and net
+    'u_walker.slot[6].u_slot/_0263_' at grid (40185, 178695): found route to 3
+    pins, expected 4
+
+The stage routes globally in its own session so that the resizer can
+estimate the nets it changes, and this global route, made over a design
+that already has its detailed wires, left a net with a pin unreached. Two
+trials on the r19 routed database led to this form of the stage, both
+with the repair cut short:
+
+- Without a global route in the session, ``repair_timing`` crashed in
+  ``makeBufferedNetGroute`` (a segmentation fault) on its first buffer,
+  even after ``estimate_parasitics -placement``: the guides stored in the
+  database make the resizer take its estimates from global routes.
+- With the global route, sizing (894 cells), buffering (2) and hold
+  buffers (35) went through, and 4,621 nets were marked for rerouting, but
+  none of them still had a wire to remove, and the detailed router's track
+  assignment then worked through 577,691 vertical and 440,728 horizontal
+  guide segments, about what a full route has. The trial was stopped in
+  its first iteration, so whether the kept nets' wires survived is not
+  known.
+
+What stays open: a post-route repair that leaves the kept nets' wires in
+place. The next attempt removes the stored guides before the repair (so
+that the resizer estimates changed nets from placement), and checks on a
+short trial whether the detailed router keeps the routed nets.
+
+Sign-off probe without the ECO
+------------------------------
+
+To see where the routed layout stands at sign-off, the final stage (fill)
+and the GDS were run on a copy of the routed database in a separate folder,
+without the ECO stage. This is a probe, not the flow: its figures are in
+the section below when the probe has run.

@@ -8,24 +8,27 @@ first- and second-level walks in twelve walk slots with two paging-structure
 caches, drains the invalidation queue and writes page requests to memory over
 one AXI4 master. Registers are APB3. Eight SRAM macros hold the caches.
 
-<img src="runs/r22_placed.png" alt="placed layout" height="400">
+<img src="runs/r23_routed.png" alt="routed layout" height="400">
 
-The picture is the global-route database of run r22: cache macros on the
-west edge, paging-cache pairs at the north-east and south-east corners
-(green), the twelve walk slots in index order down the middle (orange),
-the AXI logic along the east edge (dark green) and the paging-cache logic
-beside its macros (blues). The routed picture of the first pass is
+The picture is the routed database of run r23 with fill, drawn from its
+GDS: cache macros on the west edge, the paging-cache pairs at the
+north-east and south-east corners, and the walk slots down the middle,
+where most of the wiring runs. The placed picture of r22 is
+runs/r22_placed.png, and the routed picture of the first pass (r19) is
 runs/routed.png.
 
 The design is **not signed off**. The first pass went from synthesis to a
 routed GDS and through the whole `signoff run` in both modes (run r19,
 `SIGNOFF FAIL`: 21 checks passed, 7 failed), but the middle of the strip
 could not be routed. The walk slots now select their output buses along
-chains through the slot column (RTL commit aeefa59), and run r22 reaches
-global route with 5 tracks of overflow at the platform's reserve, against
-16,647 in r19. The detailed route, the post-route ECO stage and sign-off
-have not yet run on it, so the sign-off figures below are still those of
-r19. Every miss is listed in signoff/pending with its figure.
+chains through the slot column, the paging caches keep a start table that
+keeps walks to their leaf reads, and run r23 (RTL 9d99846) routes with no
+detailed-route violation after ten iterations (2 h 8 min at 12 threads).
+Setup on its extracted parasitics is -114.9 ps, and the post-route ECO
+stage that should repair it stopped in its first repair (runs/r23_start_table.rst).
+The whole sign-off has not run on r23, so the sign-off rows below are
+still those of r19 unless they name r23. Every miss is listed in
+signoff/pending with its figure.
 
 ## Targets and results
 
@@ -47,7 +50,8 @@ r19. Every miss is listed in signoff/pending with its figure.
 | Global route overflow | 0 at the platform's reserve | 7 tracks (5 in r22, 16,647 in r19) | run r23 |
 | Setup and hold at global route parasitics, after repair | 0 | setup -47.2 ps (TNS -0.47 ns), hold +6.5 ps (r22 -34.9 ps, TNS -6.0 ns) | run r23 |
 | Slew after the global route repair, SS | 320 ps | 124 pins over, worst 389 ps | run r23 |
-| Detailed route | no violation | 51,619 violations after the first iteration and 12,223 after the second (39 and 42 min at 8 threads; 158,805 and 121,569 in r20), still running at this commit | run r22 |
+| Detailed route | no violation | 0 after ten iterations (53,534, 12,843, 11,237, 581, 67, 36, 29, 26, 26, 0), 2 h 8 min at 12 threads | run r23 |
+| Setup and hold on extracted parasitics of the routed database, SS | 0 | setup -114.9 ps (TNS -30.3 ns), hold +0.02 ps; 855 pins over the slew or capacitance limits (worst 491.7 ps); the ECO stage stopped before repairing | run r23, ECO stage log |
 | Setup, all modes and corners | 0 | -618 ps at SS, -178 ps at TT (func); port outputs -123 ps | run r19 sign-off `slack` |
 | Hold, all modes and corners | 0 | -66 ps at SS, -89 ps at FF, the same endpoints in both modes | run r19 sign-off `slack` |
 | Slew and capacitance | Liberty and SDC | 9,765 pins over 320 ps at SS, 70 over capacitance | run r19 sign-off `electrical` |
@@ -89,7 +93,11 @@ Closed so far:
   placement with the walk slots in index order, a designed clock tree,
   global and detailed routing, fill and GDS.
 - Walk slot outputs selected along chains through the slot column, so the
-  middle of the strip routes at the platform's reserve (run r22).
+  middle of the strip routes at the platform's reserve (run r22), and the
+  detailed route ends with no violation (run r23).
+- Paging-cache start table: a walk whose non-leaf entries are all cached
+  reads only its leaf entries, as the Interface specification (section
+  Caches) asks; the bench run `leaf_reads` passes (RTL 9d99846).
 - Own checks: floorplan and scan targets with the frozen outline, library,
   four-state reset simulation on RTL and netlists, scan shift through every
   chain. On the routed r19 layout all pass (`make check-final`: library on
@@ -99,18 +107,22 @@ Closed so far:
 
 Open:
 
-- Setup after the tree was -118.9 ps in run r22, on paths from a slot's
-  request to a paging-cache arbiter, back along the chain into the probe
-  key register and through the start-level lookup and key masking. That
-  lookup now sits in the probe's read cycle (RTL 9d99846, doc/plan.rst
-  section Paging-cache start level); run r23 is its layout run.
-- The cut at 160 um is at 50.3% of the free vertical tracks after the
-  placed stage's repair (47.8% at global placement), and the global route
-  has 5 tracks of overflow.
-- The detailed route, the ECO stage (flow/eco.tcl) and the whole sign-off
-  have not run on the chained design. The sign-off figures above are those
-  of r19.
-- The clock tree's insertion delay is 503 ps on average at SS, against the
+- Setup on the routed r23 database is -114.9 ps (TNS -30.3 ns) at SS with
+  855 slew or capacitance pins over, and the post-route ECO stage
+  (flow/eco.tcl) stopped in `repair_design` with RSZ-0074: the global route
+  that the stage makes in its own session, over the detailed wires, left a
+  net with a pin unreached. The next attempt removes the stored guides
+  before the repair and checks on a short trial that the detailed router
+  keeps the routed nets (runs/r23_start_table.rst, section Post-route ECO).
+- The worst paths after the tree in r23 are the PASID cache's fill compare
+  (behind a 171 ps hold buffer) and the probe request's round trip from the
+  arbiter at the north end to slot 11 and back along the chain; the start
+  lookup that r23 moved was the smaller part. The cut at 160 um is 49.9% of
+  the free vertical tracks, just under half, and the global route has 7
+  tracks of overflow, which the detailed route absorbed.
+- The whole sign-off has not run on the chained design. The sign-off
+  figures above are those of r19 unless a row names r23.
+- The clock tree's insertion delay is 502 ps on average at SS, against the
   aim of about 350 ps.
 - The hand-off views (`make views`, `make check-views`) were built and
   checked only on the r19 database (runs/views_r19.rst).
