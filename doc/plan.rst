@@ -679,8 +679,9 @@ double-spacing rules. The first pass cut the vertical reserve to 0.05 to
 fit the muxed slot outputs, and its detailed route then failed in the
 middle of the strip (121,569 violations after two iterations in r20),
 because the global route counted tracks that pin access needs. With the
-chained outputs the global route has 5 tracks of overflow at the full
-reserve (run r22).
+chained outputs the global route has 5 to 7 tracks of overflow at the full
+reserve (runs r22 and r23), and the detailed route of r23 ends with no
+violation after its ten iterations (2 h 8 min at 12 threads).
 
 Repair on the routed parasitics with incremental rerouting did not get
 through its first iteration in 20 minutes on the first pass. The global
@@ -694,7 +695,12 @@ After detailed routing an ECO stage extracts the parasitics of the routed
 layout, repairs design rules, setup at SS and hold at SS and FF in both
 modes on them, legalizes only the cells that it added or changed, removes
 the wires of their nets and routes them again incrementally. The library
-check runs on its netlist as on every other.
+check runs on its netlist as on every other. The resizer needs estimates
+for the nets that it changes, and with guides stored in the database it
+takes them from global routes, which a session that starts from the routed
+database does not have. On r23 the stage's own global route over the
+detailed wires left a net with an unreached pin, and ``repair_design``
+stopped there, so this stage is not yet working.
 
 ASAP7's technology LEF has no antenna rules, so no diodes are inserted.
 After routing every row is closed with plain filler cells of the three Vts, since the filler placer
