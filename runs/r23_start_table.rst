@@ -177,5 +177,50 @@ Sign-off probe without the ECO
 
 To see where the routed layout stands at sign-off, the final stage (fill)
 and the GDS were run on a copy of the routed database in a separate folder,
-without the ECO stage. This is a probe, not the flow: its figures are in
-the section below when the probe has run.
+without the ECO stage, and the sign-off command ran on them with
+``--only layout,decks,timing,equiv,rtl,structure`` at 12 threads. This is a
+probe, not the flow. Its verdicts (the ``rtl`` check was still running
+when this record was written):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r19 sign-off
+     - r23 probe
+   * - structure, placement, grid, equiv, macros, corners, parasitics
+     - pass
+     - pass
+   * - power, ir
+     - pass
+     - pass
+   * - routing
+     - 87,380 shorts and spacing violations
+     - pass
+   * - drc
+     - 19 rule classes beyond a stock block's
+     - pass (50,470 markers in 16 rules that stock blocks break too, on
+       80 of 400 windows)
+   * - lvs
+     - 1,589 shorts
+     - pass
+   * - clocks
+     - port skew 122 ps, clock slew 545.7 ps at TT
+     - pass
+   * - sdc, constrained, exceptions
+     - pass
+     - pass
+   * - slack
+     - setup -618 ps SS, -178 ps TT, outputs -123 ps, hold -66 to -89 ps
+     - setup -117.3 ps at SS in the functional mode (1,055 of 24,767
+       endpoints, 30.07 ns in all); setup at TT, outputs, hold at every
+       corner and pulse width pass
+   * - electrical
+     - 9,765 slew pins at SS, 70 capacitance pins
+     - slew 855 pins at SS (worst 491.7 ps), 19 at TT, 6 at FF;
+       capacitance passes
+
+The worst setup path runs from ``u_walker.slot[6].u_slot/second_fill_request``
+through the second-level fill arbiter and the slot chain into
+``u_sl_cache.new_way[55]``. Both remaining classes are what the ECO stage
+is for.

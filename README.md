@@ -26,8 +26,11 @@ keeps walks to their leaf reads, and run r23 (RTL 9d99846) routes with no
 detailed-route violation after ten iterations (2 h 8 min at 12 threads).
 Setup on its extracted parasitics is -114.9 ps, and the post-route ECO
 stage that should repair it stopped in its first repair (runs/r23_start_table.rst).
-The whole sign-off has not run on r23, so the sign-off rows below are
-still those of r19 unless they name r23. Every miss is listed in
+The whole sign-off has not run on r23. A sign-off probe on its routed
+layout without the ECO stage passes routing, DRC, LVS, hold, clocks, IR
+drop and equivalence, and misses setup at SS (-117.3 ps) and slew (855 pins at SS);
+the sign-off rows below come from that probe, or from r19 where they say
+so. Every miss is listed in
 signoff/pending with its figure.
 
 ## Targets and results
@@ -52,14 +55,14 @@ signoff/pending with its figure.
 | Slew after the global route repair, SS | 320 ps | 124 pins over, worst 389 ps | run r23 |
 | Detailed route | no violation | 0 after ten iterations (53,534, 12,843, 11,237, 581, 67, 36, 29, 26, 26, 0), 2 h 8 min at 12 threads | run r23 |
 | Setup and hold on extracted parasitics of the routed database, SS | 0 | setup -114.9 ps (TNS -30.3 ns), hold +0.02 ps; 855 pins over the slew or capacitance limits (worst 491.7 ps); the ECO stage stopped before repairing | run r23, ECO stage log |
-| Setup, all modes and corners | 0 | -618 ps at SS, -178 ps at TT (func); port outputs -123 ps | run r19 sign-off `slack` |
-| Hold, all modes and corners | 0 | -66 ps at SS, -89 ps at FF, the same endpoints in both modes | run r19 sign-off `slack` |
-| Slew and capacitance | Liberty and SDC | 9,765 pins over 320 ps at SS, 70 over capacitance | run r19 sign-off `electrical` |
-| Clock slew at registers, TT | 60 ps | 41 of 11,463 pins over (545.7 ps worst, on shorted clock nets) | run r19 sign-off `clocks` |
-| Port register clock skew | 5% of the period | 122 ps from the mean at SS (409 of 1,264 over 58.8 ps); 43.0 ps at most on the r23 tree at placement estimates | run r19 sign-off `clocks`; run r23 |
-| Static IR drop | at most 2.5% per rail | passed | run r19 sign-off `ir` |
-| DRC, LVS | no error class beyond a stock block's | DRC 19 rule classes over; LVS 1,589 shorts | run r19 sign-off `drc`, `lvs` |
-| Equivalence, final to synthesized netlist | proved | passed | run r19 sign-off `equiv` |
+| Setup, all modes and corners | 0 | -117.3 ps at SS in the functional mode (1,055 of 24,767 endpoints); TT and port outputs pass (r19: -618 ps at SS, -178 ps at TT) | sign-off probe on r23's routed layout without the ECO stage (`--only layout,decks,timing,equiv,rtl,structure`) |
+| Hold, all modes and corners | 0 | passes at SS, TT and FF in both modes, pulse width too (r19: -89 ps at FF) | same probe |
+| Slew and capacitance | Liberty and SDC | 855 pins over 320 ps at SS (worst 491.7 ps), 19 at TT, 6 at FF; capacitance passes (r19: 9,765 and 70) | same probe |
+| Clock slew at registers, TT | 60 ps | passes (r19: 41 of 11,463 pins over on shorted clock nets) | same probe |
+| Port register clock skew | 5% of the period | passes at every corner (r19: 122 ps from the mean, 409 of 1,264 over 58.8 ps); 43.0 ps at most on the r23 tree at placement estimates | same probe; run r23 |
+| Static IR drop | at most 2.5% per rail | passed | same probe |
+| DRC, LVS | no error class beyond a stock block's | both pass (r19: 19 DRC rule classes over, 1,589 shorts) | same probe |
+| Equivalence, final to synthesized netlist | proved | passed | same probe |
 | Final netlist against the RTL | proved | failed, from the recoded `read_kind` register of r19's synthesis (fixed since) | run r19 sign-off `rtl` |
 
 Every run is in runs/runs.csv, with a record for each run that decided
@@ -120,8 +123,9 @@ Open:
   lookup that r23 moved was the smaller part. The cut at 160 um is 49.9% of
   the free vertical tracks, just under half, and the global route has 7
   tracks of overflow, which the detailed route absorbed.
-- The whole sign-off has not run on the chained design. The sign-off
-  figures above are those of r19 unless a row names r23.
+- The whole sign-off has not run on the chained design. The sign-off rows
+  above come from a probe on r23's routed layout without the ECO stage, or
+  from r19 where they say so.
 - The clock tree's insertion delay is 502 ps on average at SS, against the
   aim of about 350 ps.
 - The hand-off views (`make views`, `make check-views`) were built and
