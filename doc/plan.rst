@@ -698,9 +698,13 @@ the wires of their nets and routes them again incrementally. The library
 check runs on its netlist as on every other. The resizer needs estimates
 for the nets that it changes, and with guides stored in the database it
 takes them from global routes, which a session that starts from the routed
-database does not have. On r23 the stage's own global route over the
-detailed wires left a net with an unreached pin, and ``repair_design``
-stopped there, so this stage is not yet working.
+database does not have. The stage therefore clears the stored guides and
+lets the resizer estimate from placement, while every net it leaves alone
+keeps its extracted parasitics. After legalization the changed nets lose
+their wires and a global route gives guides, and the detailed router then
+routes only the nets without wires. On a trial on r23 the repair brought
+setup from -114.9 ps to -20.3 ps at SS before rerouting; the route itself
+has not yet run to its end.
 
 ASAP7's technology LEF has no antenna rules, so no diodes are inserted.
 After routing every row is closed with plain filler cells of the three Vts, since the filler placer

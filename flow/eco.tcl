@@ -16,13 +16,26 @@ proc extract_both_corners {spef} {
     read_spef -corner FF $spef
 }
 
-# The resizer takes its estimates from global routes, so the router runs
-# again in this session first, at the global route stage's reserve. Every
-# net keeps its extracted parasitics, which are read last, until the repair
-# changes it.
+# With guides in the database the resizer estimates the nets that it changes
+# from global routes, which this session does not have (a segmentation
+# fault on r19, and on r23 a global route over the detailed wires that left
+# a pin unreached). The guides are cleared so that it estimates from
+# placement. Every other net keeps its extracted parasitics, read last.
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_iterations 5 -allow_congestion
-estimate_parasitics -global_routing
+proc count_wires {block} {
+    set count 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            incr count
+        }
+    }
+    return $count
+}
+puts "eco: [count_wires $block] routed nets at load"
+foreach net [$block getNets] {
+    $net clearGuides
+}
+estimate_parasitics -placement
 extract_both_corners $out/9_route.spef
 set_case_analysis 0 [get_ports scan_en]
 puts "eco: before repair"
@@ -122,9 +135,9 @@ foreach net [$block getNets] {
 }
 
 # INCREMENTAL ROUTE
-# The changed nets lose their detailed wires. A second global route gives
-# them guides, and the detailed router routes them inside the kept wires of
-# every other net.
+# The changed nets lose their detailed wires. A global route gives every net
+# guides again, and the detailed router routes only the nets without wires,
+# inside the kept wires of every other net.
 set destroyed 0
 dict for {name net} $changed {
     set wire [$net getWire]
@@ -134,6 +147,7 @@ dict for {name net} $changed {
     }
 }
 puts "eco: [dict size $changed] nets touched, $destroyed wires removed"
+puts "eco: [count_wires $block] routed nets kept"
 global_connect
 global_route -congestion_iterations 5 -allow_congestion \
     -congestion_report_file $out/reports/congestion_eco.rpt

@@ -167,10 +167,30 @@ with the repair cut short:
   its first iteration, so whether the kept nets' wires survived is not
   known.
 
-What stays open: a post-route repair that leaves the kept nets' wires in
-place. The next attempt removes the stored guides before the repair (so
-that the resizer estimates changed nets from placement), and checks on a
-short trial whether the detailed router keeps the routed nets.
+A third form clears the stored guides before the repair, so that the
+resizer estimates the nets it changes from placement, and routes globally
+only after the changed nets have lost their wires. It ran on a copy of the
+r23 routed database in a separate folder at 6 threads, beside the sign-off
+probe below:
+
+- ``repair_design`` inserted 252 buffers in 173 nets over the slew limit
+  and resized 51 cells.
+- Setup repair (placement estimates for the changed nets) went from
+  -114.9 ps to -20.3 ps, with 6 endpoints and 49 ps of TNS left: 25
+  buffers, 590 cells resized (313 of them Vt swaps), 39 pin swaps, 4
+  buffers removed.
+- Hold repair found 13 endpoints and added 12 hold buffers (+5.4 ps).
+- Legalization moved cells by 208.9 um in all (7.2 um at most).
+- 2,450 nets were marked, 2,161 wires removed. The detailed router's track
+  assignment then worked through 18,752 vertical and 14,687 horizontal
+  guide segments, against 577,691 and 440,728 in the full-route trial, so
+  it routed only the changed nets.
+
+The trial was killed by the kernel's out-of-memory handler in the first
+iteration of that route (17.5 GB resident, with the sign-off probe and a
+CI rehearsal beside it), so its result is not known. flow/eco.tcl now has
+this form. It has not run to its end, and the next run gives it the
+machine to itself.
 
 Sign-off probe without the ECO
 ------------------------------

@@ -23,3 +23,4 @@ r21,6243c55,cts,-0.00006,-0.00006,0.0097,,,20872,95684,r20 placed database throu
 r22,1d538b5,groute,-0.0349,-6.004,0.0059,5,,20553,93218,chained slot outputs (RTL aeefa59); slot bands in scan and placement stages; pins placed again after the scan stage; designed tree; global route reserve 0.25 on every layer; placed WNS -164.6 ps; tree -118.9 ps / -9.15 ns with hold +6.4 ps and 1722 hold buffers; first route overflow 2 and second 5; figures at global route parasitics after repair; worst cut 50.3% on the placed database; detailed route at 8 threads: 51619 violations after iteration 0 (39 min) and 12223 after iteration 1 (42 min)
 r23,9d99846,groute,-0.0472,-0.469,0.0065,7,,20549,93554,paging-cache start table read in the probe read cycle (RTL 9d99846); flow as r22; placed WNS -194.2 ps; tree -201.0 ps / -46.5 ns (PASID cache pending_sid to victim behind a 171 ps hold buffer) with hold +8.0 ps; first route overflow 6 and second 7; figures at global route parasitics after repair; worst cut 49.9% on the placed database; floorplan check 25 of 25
 r23,9d99846,route,,,,,0,,93554,detailed route on the r23 global route database at 12 threads: 0 violations after ten iterations (53534 12843 11237 581 67 36 29 26 26 0) in 2 h 8 min; 1115085 um of wire and 1290517 vias; on extracted parasitics setup -114.9 ps (TNS -30.3 ns) and hold +0.02 ps at SS with 855 slew or capacitance pins over; ECO stage stopped in repair_design on RSZ-0074
+r23e,9d99846,eco (trial),-0.0203,-0.049,0.0054,,,,,third form of the ECO stage on a copy of the r23 routed database at 6 threads: guides cleared and changed nets estimated from placement; 252 buffers for slew and 51 resized; setup -114.9 to -20.3 ps (estimates for changed nets) with 25 buffers and 590 resized; 12 hold buffers; 2450 nets marked and 2161 wires removed; incremental detailed route on the changed nets killed by the out-of-memory handler in its first iteration; figures before rerouting

@@ -25,7 +25,8 @@ chains through the slot column, the paging caches keep a start table that
 keeps walks to their leaf reads, and run r23 (RTL 9d99846) routes with no
 detailed-route violation after ten iterations (2 h 8 min at 12 threads).
 Setup on its extracted parasitics is -114.9 ps, and the post-route ECO
-stage that should repair it stopped in its first repair (runs/r23_start_table.rst).
+stage that should repair it has not yet run to its end
+(runs/r23_start_table.rst).
 The whole sign-off has not run on r23. A sign-off probe on its routed
 layout without the ECO stage passes routing, DRC, LVS, hold, clocks, IR
 drop and equivalence, and misses setup at SS (-117.3 ps) and slew (855 pins at SS);
@@ -111,12 +112,14 @@ Closed so far:
 Open:
 
 - Setup on the routed r23 database is -114.9 ps (TNS -30.3 ns) at SS with
-  855 slew or capacitance pins over, and the post-route ECO stage
-  (flow/eco.tcl) stopped in `repair_design` with RSZ-0074: the global route
-  that the stage makes in its own session, over the detailed wires, left a
-  net with a pin unreached. The next attempt removes the stored guides
-  before the repair and checks on a short trial that the detailed router
-  keeps the routed nets (runs/r23_start_table.rst, section Post-route ECO).
+  855 slew or capacitance pins over. The post-route ECO stage
+  (flow/eco.tcl) has not run to its end: its first form stopped in
+  `repair_design` (RSZ-0074, a global route over the detailed wires left a
+  pin unreached). Its present form clears the stored guides so that the
+  resizer estimates from placement; on a trial on a copy of r23 it repaired
+  setup to -20.3 ps before rerouting and started an incremental route of
+  the 2,450 changed nets, which the out-of-memory handler stopped
+  (runs/r23_start_table.rst, section Post-route ECO).
 - The worst paths after the tree in r23 are the PASID cache's fill compare
   (behind a 171 ps hold buffer) and the probe request's round trip from the
   arbiter at the north end to slot 11 and back along the chain; the start
