@@ -24,15 +24,13 @@ could not be routed. The walk slots now select their output buses along
 chains through the slot column, the paging caches keep a start table that
 keeps walks to their leaf reads, and run r23 (RTL 9d99846) routes with no
 detailed-route violation after ten iterations (2 h 8 min at 12 threads).
-Setup on its extracted parasitics is -114.9 ps, and the post-route ECO
-stage that should repair it has not yet run to its end
-(runs/r23_start_table.rst).
-The whole sign-off has not run on r23. A sign-off probe on its routed
-layout without the ECO stage passes routing, DRC, LVS, hold, clocks, IR
-drop and equivalence, and misses setup at SS (-117.3 ps) and slew (855 pins at SS);
-the sign-off rows below come from that probe, or from r19 where they say
-so. Every miss is listed in
-signoff/pending with its figure.
+Setup on its extracted parasitics is -114.9 ps, and the post-route ECO stage
+that should repair it has not yet run to its end (runs/r23_start_table.rst).
+The whole sign-off has not run on r23. A sign-off probe on its routed layout
+without the ECO stage passes routing, DRC, LVS, hold, clocks, IR drop and
+equivalence, and misses setup at SS (-117.3 ps) and slew (855 pins at SS);
+the sign-off rows below come from that probe, or from r19 where they say so.
+Every miss is listed in signoff/pending with its figure.
 
 ## Targets and results
 
