@@ -189,8 +189,16 @@ probe below:
 The trial was killed by the kernel's out-of-memory handler in the first
 iteration of that route (17.5 GB resident, with the sign-off probe and a
 CI rehearsal beside it), so its result is not known. flow/eco.tcl now has
-this form. It has not run to its end, and the next run gives it the
-machine to itself.
+this form. It has not run to its end.
+
+The stage then ran through make on r23 at 12 threads with the machine to
+itself. It repeated the trial's figures exactly up to the detailed route
+(252, 25 and 12 buffers, 2,450 nets marked, 93,143 routed nets kept, the
+same track assignment). Its first routing iteration reported 10% done,
+with no violation, 8 minutes in. That is slower than the full route's
+first iteration (28 minutes for all of it), so the incremental route seems
+to visit every routing box. The run was still going when this record was
+committed.
 
 Sign-off probe without the ECO
 ------------------------------
