@@ -22,7 +22,7 @@ FLOW     := flow/settings.tcl flow/load.tcl flow/func.sdc
 LOGS     := $(OUT)/logs
 
 .DELETE_ON_ERROR:
-.PHONY: setup synth floorplan pdn scan place placed cts groute route eco final gds views signoff test early check-library check-floorplan check-clock check-xprop check-scan check-cuts check-units check-final check-views images model FORCE
+.PHONY: setup synth floorplan pdn scan place placed cts groute route skew eco final gds views signoff test early check-library check-floorplan check-clock check-xprop check-scan check-cuts check-units check-final check-views images model FORCE
 
 setup: $(LIBRARY)/cells.txt
 synth: $(OUT)/1_synth.v
@@ -34,6 +34,7 @@ placed: $(OUT)/6_placed.odb
 cts: $(OUT)/7_cts.odb
 groute: $(OUT)/8_groute.odb
 route: $(OUT)/9_route.odb
+skew: $(OUT)/9_skew.odb
 eco: $(OUT)/9_eco.odb
 final: $(OUT)/10_final.odb
 gds: $(OUT)/10_final.gds
@@ -66,7 +67,9 @@ $(OUT)/hash/groute.md5: $(OUT)/7_cts.odb flow/groute.tcl flow/hold.tcl $(FLOW) F
 	$(input_hash)
 $(OUT)/hash/route.md5: $(OUT)/8_groute.odb flow/droute.tcl $(FLOW) FORCE
 	$(input_hash)
-$(OUT)/hash/eco.md5: $(OUT)/9_route.odb flow/eco.tcl flow/hold.tcl $(FLOW) FORCE
+$(OUT)/hash/skew.md5: $(OUT)/9_route.odb flow/skew.tcl $(FLOW) FORCE
+	$(input_hash)
+$(OUT)/hash/eco.md5: $(OUT)/9_skew.odb flow/eco.tcl flow/hold.tcl $(FLOW) FORCE
 	$(input_hash)
 $(OUT)/hash/final.md5: $(OUT)/9_eco.odb flow/final.tcl $(FLOW) FORCE
 	$(input_hash)
@@ -108,6 +111,9 @@ $(OUT)/8_groute.odb: $(OUT)/hash/groute.md5
 
 $(OUT)/9_route.odb: $(OUT)/hash/route.md5
 	$(ROUTE_OPENROAD) flow/droute.tcl > $(LOGS)/9_route.log 2>&1 || (tail -60 $(LOGS)/9_route.log; exit 1)
+
+$(OUT)/9_skew.odb: $(OUT)/hash/skew.md5
+	$(ROUTE_OPENROAD) flow/skew.tcl > $(LOGS)/9_skew.log 2>&1 || (tail -60 $(LOGS)/9_skew.log; exit 1)
 
 $(OUT)/9_eco.odb: $(OUT)/hash/eco.md5
 	$(ROUTE_OPENROAD) flow/eco.tcl > $(LOGS)/9_eco.log 2>&1 || (tail -60 $(LOGS)/9_eco.log; exit 1)
@@ -209,9 +215,11 @@ images: $(OUT)/10_final.gds
 # Rebuilds every stage that is out of date, runs the sign-off command on the
 # final layout and then the project's own checks. Every step runs, and the
 # target fails if any of them failed.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: $(OUT)/10_final.gds
 	@failed=0; \
-	signoff run signoff/iommu.toml -j $(THREADS) || failed=1; \
+	signoff run signoff/iommu.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) --no-print-directory check-final || failed=1; \
 	exit $$failed
 

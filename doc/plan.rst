@@ -691,33 +691,52 @@ route without rerouting as it goes, legalizes and routes again (about 30
 minutes). Detailed routing runs on the saved guides for at most ten
 iterations.
 
-After detailed routing an ECO stage extracts the parasitics of the routed
-layout, repairs design rules, setup at SS and hold at SS and FF in both
-modes on them, legalizes only the cells that it added or changed, removes
-the wires of their nets and routes them again incrementally. The library
-check runs on its netlist as on every other. The resizer needs estimates
-for the nets that it changes, and with guides stored in the database it
-takes them from global routes, which a session that starts from the routed
-database does not have. The stage therefore clears the stored guides and
-lets the resizer estimate from placement, while every net it leaves alone
-keeps its extracted parasitics. After legalization the changed nets lose
-their wires and a global route gives guides, and the detailed router then
-routes only the nets without wires. On a trial on r23 the repair brought
-setup from -114.9 ps to -20.3 ps at SS before rerouting; the route itself
-has not yet run to its end.
+After detailed routing a skew stage puts clock buffers on late capture
+leaves, and an ECO stage extracts the parasitics of the layout and repairs
+on them: design rules, setup at SS (with ``scan_en`` held low) and hold at
+SS and FF in both modes. It legalizes only the cells that it added or
+changed and routes again. The library check runs on its netlist as on every
+other. The resizer needs estimates for the nets that it changes, and with
+guides stored in the database it takes them from global routes, which a
+session that starts from the routed database does not have. The stage
+therefore clears the stored guides and lets the resizer estimate from
+placement, while every net it leaves alone keeps its extracted parasitics.
+
+Useful skew (flow/skew.tcl, stage ``9_skew``): on the routed r23 layout the
+worst setup paths end at registers whose clock leaf arrives 80 to 120 ps
+before the leaf of the registers that launch them, mostly the paging caches'
+``new_way`` registers, which the fill arbiter and the slot chain feed, while
+the paths that those registers launch keep 60 to 280 ps of slack. The stage
+puts one or two clock buffers on each such leaf, sized from the slack on
+both sides with margins of 10 and 25 ps and at most 60 ps asked, and leaves
+out every leaf that clocks a port register, so that port registers keep
+their place in the port window. OpenSTA crashed when timing was queried in a
+session that had put a buffer into the clock network, and lost its clocks
+after ``sta::network_changed``, so the skew stage only inserts the buffers
+and writes its database, and the ECO stage reads it in a new session, where
+hold on the delayed registers is repaired with the rest.
+
+Rerouting only the changed nets did not work here: with new guides for
+every net, the detailed router treated the kept wires as conflicts
+(2,164,012 violations 30% into its first iteration on r23, at 42 GB). The
+stage therefore removes every signal wire after legalization and routes
+the whole block again, global route and detailed route with the settings
+of the route stages, for up to 15 iterations, ending early when no
+violation is left.
 
 ASAP7's technology LEF has no antenna rules, so no diodes are inserted.
-After routing every row is closed with plain filler cells of the three Vts, since the filler placer
-matches each gap to the implant of its neighbours. Decap cells carry M1
-shapes that could meet the routed wires, so none are added after routing.
+After routing every row is closed with plain filler cells of the three Vts,
+since the filler placer matches each gap to the implant of its neighbours.
+Decap cells carry M1 shapes that could meet the routed wires, so none are
+added after routing.
 
 The GDS is streamed with KLayout from the final DEF and the kit's cell
 layouts, with the platform's layer map. The kit has no layout for the SRAMs,
 so they stay empty cells that sign-off treats as black boxes.
 
 Every stage writes its database, and make reruns a stage when the content of
-one of its inputs changes: ``7_cts``, ``8_groute``, ``9_route``, ``9_eco``
-and ``10_final``, then ``10_final.gds``.
+one of its inputs changes: ``7_cts``, ``8_groute``, ``9_route``, ``9_skew``,
+``9_eco`` and ``10_final``, then ``10_final.gds``.
 
 The block is one flat level, so there is no flat timing across a hierarchy to
 run. Sign-off's timing already reads the whole layout.

@@ -1,7 +1,7 @@
 source flow/load.tcl
 
 set ::clock_tree_built 1
-load_corners $out/9_route.odb
+load_corners $out/9_skew.odb
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock [join $clock_layers -]
 
@@ -36,7 +36,29 @@ foreach net [$block getNets] {
     $net clearGuides
 }
 estimate_parasitics -placement
-extract_both_corners $out/9_route.spef
+extract_both_corners $out/9_skew.spef
+# The nets of the skew buffers have no wire, so extraction leaves them out:
+# they are estimated from placement again after the SPEF is read. Their
+# names may hold escaped brackets, so they are found from the timing
+# network's side.
+set unrouted [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] > 1} {
+        dict set unrouted [$net getName] 1
+    }
+}
+set estimated 0
+foreach sta_net [get_nets -hierarchical *] {
+    if {[dict exists $unrouted [[sta::sta_to_db_net $sta_net] getName]]} {
+        est::estimate_parasitic_net $sta_net
+        incr estimated
+    }
+}
+if {$estimated != [dict size $unrouted]} {
+    error "$estimated of [dict size $unrouted] nets without wires were found in the timing network"
+}
+set unrouted $estimated
+puts "eco: $unrouted nets without wires estimated from placement"
 set_case_analysis 0 [get_ports scan_en]
 puts "eco: before repair"
 report_tns
@@ -45,30 +67,11 @@ unset_case_analysis [get_ports scan_en]
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-# CELLS AND NETS BEFORE
-# Every net whose pins change, or that touches a cell that the repair adds,
-# resizes or moves, is routed again. Pin swaps and gate clones change the
-# pins of a net without touching its driver.
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
-
+# CELLS BEFORE
+# Cells that no repair touches keep their place through legalization.
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        dict set pins_before [$net getName] [net_pins $net]
-    }
 }
 
 # REPAIR
@@ -85,9 +88,14 @@ repair_hold_rounds 5
 set_dont_use $hold_buffers
 
 # LEGALIZATION
-# Cells that the repair did not touch stay where they are.
+# Cells that the repair did not touch stay where they are. The skew stage's
+# buffers stand where insert_buffer put them, off the site grid, so they
+# are legalized with the new cells.
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[string match "skew_*" $name]} {
+        continue
+    }
     if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"} {
         set old [dict get $before $name]
         if {[lindex $old 0] eq [[$inst getMaster] getName] &&
@@ -104,58 +112,59 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# CHANGED NETS
-set changed {}
+# CHANGED CELLS
+set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set same 0
-    if {[dict exists $before $name]} {
-        set old [dict get $before $name]
-        set same [expr {[lindex $old 0] eq [[$inst getMaster] getName] &&
-                        [lrange $old 1 2] eq [$inst getLocation]}]
-    }
-    if {$same} {
+    if {![dict exists $before $name]} {
+        incr moved
         continue
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set changed [$net getName] $net
-        }
+    set old [dict get $before $name]
+    if {[lindex $old 0] ne [[$inst getMaster] getName] || [lrange $old 1 2] ne [$inst getLocation]} {
+        incr moved
     }
 }
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net isSpecial] || [dict exists $changed $name]} {
-        continue
-    }
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-        dict set changed $name $net
-    }
-}
+puts "eco: $moved cells added, resized or moved"
 
-# INCREMENTAL ROUTE
-# The changed nets lose their detailed wires. A global route gives every net
-# guides again, and the detailed router routes only the nets without wires,
-# inside the kept wires of every other net.
+# ROUTE
+# Every signal net is routed again from the repaired placement, with the
+# global route and detailed route settings of the route stages. On r23 a
+# detailed route of only the changed nets inside the kept wires of all
+# others (2,161 wires removed, new guides for every net) counted 2,164,012
+# violations 30% into its first iteration at 42 GB, where the full route of
+# the same layout counted 12,078; it was stopped (runs/r23_start_table.rst).
+# Special nets (the supply grid) keep their wires.
 set destroyed 0
-dict for {name net} $changed {
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr destroyed
     }
 }
-puts "eco: [dict size $changed] nets touched, $destroyed wires removed"
-puts "eco: [count_wires $block] routed nets kept"
+puts "eco: $destroyed wires removed, [count_wires $block] routed nets kept"
 global_connect
-global_route -congestion_iterations 5 -allow_congestion \
+pin_access
+global_route -congestion_iterations 5 -verbose -allow_congestion \
     -congestion_report_file $out/reports/congestion_eco.rpt
+set overflow 0
+if {[file exists $out/reports/congestion_eco.rpt]} {
+    set channel [open $out/reports/congestion_eco.rpt]
+    set overflow [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+}
+puts "eco: $overflow overflowing routing cells"
 detailed_route \
     -output_drc $out/reports/eco_drc.rpt \
+    -drc_report_iter_step 10 \
     -or_seed 1 \
-    -droute_end_iter 9 \
+    -droute_end_iter 14 \
     -verbose 1
+check_antennas
 set violations [detailed_route_num_drvs]
 puts "eco: $violations violations"
 

@@ -197,8 +197,77 @@ itself. It repeated the trial's figures exactly up to the detailed route
 same track assignment). Its first routing iteration reported 10% done,
 with no violation, 8 minutes in. That is slower than the full route's
 first iteration (28 minutes for all of it), so the incremental route seems
-to visit every routing box. The run was still going when this record was
-committed.
+to visit every routing box. That run ended with the session that started
+it, and the stage ran again from the start with the machine to itself. It
+repeated the same figures up to the detailed route, whose first iteration
+then reported::
+
+    Completing 10% with 0 violations.      elapsed time = 00:01:57
+    Completing 20% with 0 violations.      elapsed time = 00:05:54, memory = 36819.20 (MB)
+    Completing 30% with 2164012 violations. elapsed time = 00:07:56, memory = 42434.45 (MB)
+
+The full route of the same layout had 12,078 violations at the same point
+of its first iteration, with 21 GB. With 47 GB on the machine the route
+would have been killed for memory before its iteration ended, and the
+count shows that the kept wires were not kept as a clean frame for the
+changed nets: with new guides for every net from the session's own global
+route, the router treats the old wires as conflicts. The run was stopped
+there. Its log is kept in the build folder as ``9_eco_form3_run2.log``.
+
+The fourth form of the stage (see below) routes every signal net again
+from the repaired placement, as the route stages do.
+
+Useful skew and the fourth form of the ECO stage
+------------------------------------------------
+
+Reading the failing endpoints of the routed layout by capture leaf
+(SS, extracted parasitics, ``scan_en`` low) showed the cause of most of
+the setup miss: 263 clock leaves capture a failing register-to-register
+path, and on the worst of them the capture clock arrives 80 to 120 ps
+before the launch clock (``clk_skew`` 78 to 100 ps after CRPR), while the
+paths that the same registers launch keep 60 to 280 ps. The worst were
+the paging caches' ``new_way`` leaves (worst -114.9 ps, launch side
++261.1 ps, hold +57.0 ps at SS and +17.1 ps at FF), then slot registers
+loaded from the context result, and the first-level cache's
+``queued_key``.
+
+The skew stage (flow/skew.tcl, make target ``skew``, 12 threads) judged
+every one of the 263 leaves on that timing and then inserted
+``BUFx4f_ASAP7_75t_R`` buffers:
+
+- 146 leaves buffered, 61 with two buffers and 85 with one, 207 buffers;
+- 73 leaves left alone because they clock a port register;
+- 44 left alone because the paths that they launch have no room
+  (for example the slot 10 and slot 11 leaves, whose registers also
+  launch failing paths).
+
+Three tries with the buffers inserted and timing queried in one session
+failed: OpenSTA crashed in ``Tag::cmp`` on the first timing query after an
+insertion, lost every clock after ``sta::network_changed`` (setup and
+hold read 0 everywhere, so that repair found nothing to do; that run was
+stopped before it routed), and failed to find nets by names with escaped
+brackets. The stage now only inserts and writes ``9_skew.odb``, and the
+ECO stage reads it in a new session and estimates the 353 nets of the
+buffers (which lose their wires) from placement.
+
+On the ECO stage's first report, with the buffers in and before any
+repair, setup at SS went from -114.9 ps (TNS -30.28 ns) to -100.5 ps (TNS
+-13.42 ns), where the worst endpoints are now port-register paths, and
+hold to -20.5 ps. The repair that followed (first run of this form, which
+stopped later in legalization, see below):
+
+- ``repair_design``: 252 buffers in 173 nets over the slew limit, 51
+  cells resized (as in form three);
+- setup: 466 endpoints, ended at +0.004 ps with none failing on the
+  stage's estimates (16 buffers, 309 cells resized, 169 of them Vt swaps,
+  35 pin swaps, 2 buffers removed);
+- hold: 356 endpoints, 352 hold buffers, -20.5 ps (TNS -820.5 ps) to
+  +5.0 ps in one round.
+
+Legalization then stopped on ``DPL-0033``: the 207 skew buffers stood
+where ``insert_buffer`` had put them, off the site grid, and the stage had
+locked them as untouched cells. The stage now legalizes them with the new
+cells, and ran again from its start.
 
 Sign-off probe without the ECO
 ------------------------------
