@@ -269,6 +269,27 @@ where ``insert_buffer`` had put them, off the site grid, and the stage had
 locked them as untouched cells. The stage now legalizes them with the new
 cells, and ran again from its start.
 
+The second run of this form (make target ``eco`` at 12 threads, alone on
+the machine) legalized 1,171 added, resized or moved cells, removed all
+95,160 signal wires, routed globally with 5 overflowing routing cells
+(7 in r23's global route stage) and routed in detail to no violation
+after eight iterations (53,572, 12,515, 11,370, 666, 49, 3, 3, 0), in about
+2 hours. On its own extraction of the routed result, at SS::
+
+    tns max -19761.43
+    wns max -109.00
+    worst slack min -0.90
+
+with 224 pins over the 320 ps slew limit (worst 512.6 ps at
+``_48185_/A1``), against 855 before the ECO. TNS fell to two thirds,
+but the worst path hardly moved: the worst endpoints are port registers,
+which useful skew leaves alone, and every figure that the repair reached
+on placement estimates for the nets it changed (+0.004 ps setup, +5.0 ps
+hold, no slew pin over) was lost once the whole block was routed again.
+The library check on the ECO netlist passed (removed cells 0, SLVT 4,819,
+5.1%). A second round of repair on the routed parasitics is the next
+step; it has not run.
+
 Sign-off probe without the ECO
 ------------------------------
 
