@@ -19,11 +19,12 @@ The SoC connects it as follows:
   ports on the north edge;
 - VDD and VSS on the M8 and M9 mesh over the whole block.
 
-The block is not signed off yet (see Open items). The views and the figures
-in these notes come from the routed database of run r19, whose routing still
-has shorts. They show what the SoC receives and how it is checked, and every
-figure taken from them will be replaced when the views are built from the
-signed-off database.
+The block is not signed off (see Open items). The views and the figures in
+these notes come from the final database of run r23, after its skew and ECO
+stages: routed with no detailed-route violation, but with setup at SS
+missed by 109 ps on its extracted parasitics. They show what the SoC
+receives and how it is checked, and every figure taken from them will be
+replaced when the views are built from a signed-off database.
 
 Outline
 -------
@@ -49,12 +50,12 @@ Pins
 ----
 
 Every signal pin sits on the die edge of its interface. The positions below
-are those of run r19, measured from the south edge for the west and east
+are those of run r23, measured from the south edge for the west and east
 pins and from the west edge for the north pins. The flow places the pins of
 each interface together, so the span can move between layouts, but the
 edge and the layers cannot.
 
-.. list-table:: Pins of run r19
+.. list-table:: Pins of run r23
    :header-rows: 1
 
    * - Ports
@@ -65,58 +66,57 @@ edge and the layers cannot.
    * - ``rc_prq_*``
      - 105
      - west
-     - M4 (105)
-     - 179.2 to 189.2
+     - M4 (48), M6 (57)
+     - 105.4 to 189.4
    * - ``rc_req_*``
      - 115
      - west
-     - M4 (21), M6 (94)
-     - 189.3 to 201.2
+     - M4 (115)
+     - 189.5 to 201.4
    * - ``rc_cpl_*``
      - 81
      - west
      - M4 (37), M6 (44)
-     - 201.3 to 206.8
+     - 201.5 to 207.1
    * - ``rc_inv_*``
      - 131
      - west
-     - M4 (74), M6 (57)
-     - 262.4 to 269.7
+     - M4 (76), M6 (55)
+     - 262.6 to 290.0
    * - ``axi_w*``
      - 290
      - east
-     - M4 (200), M6 (90)
-     - 173.2 to 217.8
+     - M4 (230), M6 (60)
+     - 115.5 to 189.2
    * - ``axi_r*``
      - 265
      - east
-     - M4 (71), M6 (194)
-     - 192.3 to 217.0
+     - M4 (163), M6 (102)
+     - 141.7 to 275.4
    * - ``axi_ar*``, ``axi_aw*``, ``axi_b*``
      - 129
      - east
-     - M4 (129)
-     - 192.3 to 204.6
+     - M4 (93), M6 (36)
+     - 192.3 to 272.0
    * - ``apb_*``, ``irq``
      - 82
      - north
      - M5 (82)
-     - 44.6 to 96.9
+     - 43.5 to 96.9
    * - ``clk``, ``pclk``, ``rst_n``, ``presetn``
      - 4
      - north
      - M5 (4)
-     - 46.9 to 58.5
+     - 43.7 to 95.4
    * - ``scan_*``
      - 17
      - north
-     - M5 (17)
-     - 44.5 to 96.7
+     - M5 (9), M7 (8)
+     - 7.0 to 96.1
 
 That is 432 pins on the west edge, 684 on the east edge and 103 on the north
-edge, 1,219 in all, plus VDD and VSS. The Translation unit plan (section
-Floorplan) also allows M7 on the north edge, which this layout does not
-use.
+edge, 1,219 in all, plus VDD and VSS. On the north edge eight scan pins
+use M7, which the Translation unit plan (section Floorplan) allows there.
 
 Budgets
 ~~~~~~~
@@ -193,12 +193,11 @@ Clocks and resets
      - 10 ns
 
 The clock pins of the timing views carry the insertion delay as
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. In the views of
-run r19 they span these ranges, from the earliest register to the latest.
-The SRAMs have only typical views, so their own clock arrivals at SS and FF
-are estimates.
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. In the views of run r23 they span these
+ranges, from the earliest register to the latest. The SRAMs have only
+typical views, so their own clock arrivals at SS and FF are estimates.
 
-.. list-table:: Insertion delay in the views of run r19 (ps)
+.. list-table:: Insertion delay in the views of run r23 (ps)
    :header-rows: 1
 
    * - Clock
@@ -206,13 +205,17 @@ are estimates.
      - TT
      - FF
    * - ``clk``
-     - 404 to 709
-     - 295 to 547
-     - 230 to 458
+     - 398 to 553
+     - 296 to 403
+     - 237 to 320
    * - ``pclk``
-     - 82 to 101
-     - 58 to 70
-     - 45 to 54
+     - 71 to 88
+     - 51 to 63
+     - 40 to 50
+
+The ``clk`` spread includes the skew stage's buffers, which delay 146 leaf
+groups of registers inside the block by one or two buffers; no port
+register is on such a leaf.
 
 The block is timed with 35 ps of setup and 8 ps of hold uncertainty. The
 views carry none, so the SoC adds its own.
@@ -289,13 +292,14 @@ origin on the 21.6 um pitch of the SoC mesh in both directions. The
 abstract leaves M8 and M9 unblocked so that the SoC mesh can overlap the
 pins, and the SoC must put nothing else on those layers over the block.
 
-Sign-off judged the static drop of run r19 at SS with the supply ideal on
-the five M9 pin shapes of each net: 2.27% (14.3 mV) on VDD and 2.10%
-(13.2 mV) on VSS, against the limit of 2.5%, at a power of 56.7 mW on the
-workload of the testbench. These figures are estimates, because the SRAM
-power is the specification's fixed 3 mW or 2 mW per macro rather than a
-model. The drop in the SoC grid up to these pins adds to the block's own,
-so at the r19 figures only 0.23% (1.4 mV) of the limit is left for the SoC.
+Sign-off judged the static drop of run r23 (final database, after its skew
+and ECO stages) at SS with the supply ideal on the five M9 pin shapes of
+each net: 2.26% (14.2 mV) on VDD and 2.10% (13.2 mV) on VSS, against the
+limit of 2.5%, on the workload of the testbench. These figures are
+estimates, because the SRAM power is the specification's fixed 3 mW or
+2 mW per macro rather than a model. The drop in the SoC grid up to these
+pins adds to the block's own, so at the r23 figures only 0.24% (1.5 mV)
+of the limit is left for the SoC.
 
 Scan
 ----
@@ -305,23 +309,23 @@ at 1 and both clocks run at 10 ns from the tester. ``scan_en`` is also the
 test enable of every clock gate, so each gate is open while the chains
 shift. Every flop is a scan flop (``SDFH``), whose only output is QN. Each
 stage therefore inverts, and a bit leaves a chain inverted when the chain
-has an odd number of flops (chain 0 in r19).
+has an odd number of flops (chains 3 to 6 in r23).
 
-.. list-table:: Scan chains of run r19
+.. list-table:: Scan chains of run r23
    :header-rows: 1
 
    * - Chain
      - Ports
      - Clock
      - Flops
-   * - 0
-     - ``scan_in[0]``, ``scan_out[0]``
-     - ``clk``
-     - 1,619
-   * - 1 to 6
-     - ``scan_in[1:6]``, ``scan_out[1:6]``
+   * - 0 to 2
+     - ``scan_in[0:2]``, ``scan_out[0:2]``
      - ``clk``
      - 1,618 each
+   * - 3 to 6
+     - ``scan_in[3:6]``, ``scan_out[3:6]``
+     - ``clk``
+     - 1,617 each
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``pclk``
@@ -340,10 +344,10 @@ Views
 ``make views`` builds every view into ``build/iommu/views`` from the final
 database, its GDS and the committed constraints. ``make check-views`` then
 compares them with the final database (see Checks of the views). On the
-r19 database the views took 12 to 14 minutes at 4 threads and the check
-about 7 minutes. Each timing model session took about 3 minutes, of which
-``write_timing_model`` itself took under 40 seconds. The rest goes to
-reading the database and the SPEF.
+final database of run r23 the views took about 8 minutes at 8 threads and
+the check about 5 minutes, beside a sign-off run. Each timing model session
+took about 2 minutes, of which ``write_timing_model`` itself took under 20
+seconds. The rest goes to reading the database and the SPEF.
 
 .. list-table::
    :header-rows: 1
@@ -429,15 +433,16 @@ Checks of the views
   with the same definitions (no derate, no uncertainty, input delay 0, no
   outside load). Each must agree within 1%, or 0.5 ps where that is more.
 
-On the views of run r19 every item passed, and every arc agreed with
-OpenSTA to 0.01 ps. The check failed, as it must, on a copy of the views
+On the views of run r23 (final database after the skew and ECO stages)
+every item passed, and every arc agreed with OpenSTA to 0.01 ps. On the
+views of run r19 the check failed, as it must, on a copy of the views
 without the ``rc_req_valid`` pin and on one whose TT setup arc of
 ``rc_req_valid`` was made 5% larger. ``tests/cases/bad_inputs/run.sh`` makes
 both faults (case ``views``).
 
 ``make views`` also runs the library check on the hand-off netlist. On the
-netlist of run r19 it found 96,535 cells, none outside the reduced library,
-and 2,491 SLVT cells (2.6%).
+netlist of run r23 it found 94,379 cells, none outside the reduced library,
+and 4,819 SLVT cells (5.1%).
 
 Reduced library
 ---------------
@@ -476,18 +481,18 @@ hand-off netlist.
 Open items
 ----------
 
-- The block is not signed off. Every miss of the last sign-off run stands in
-  ``signoff/pending`` with its figure, and the closure runs work through
-  them.
-- The views are built from the routed database of run r19, whose routing
-  has shorts and negative slack. Every figure in these notes that names
-  r19 will be replaced from the signed-off database.
-- The LEF and Liberty views are not committed yet. At release they go
-  under ``views/`` with ``[[rebuilt]]`` entries in the sign-off
-  configuration, which hold them equal to the views that the release
-  rebuilds.
+- The block is not signed off. Every miss of the last whole sign-off run
+  (run r23 after its skew and ECO stages) stands in ``signoff/pending``
+  with its figure.
+- The views are built from that final database. Its detailed route ended
+  with no violation in the router's own check, but sign-off's DRC deck
+  finds six rule classes that stock blocks do not break (M2 and M3 corner
+  spacing, V1 enclosure by M2 and others), and 7 M2 wire ends of the
+  database are missing from its GDS. The routed layout of r23 before the
+  ECO stage passed both checks, with setup missed by 117 ps at SS. The
+  SoC must not take this layout for a DRC-clean abstract yet.
+- The LEF and Liberty views are not committed. At release they go under
+  ``views/`` with ``[[rebuilt]]`` entries in the sign-off configuration,
+  which hold them equal to the views that the release rebuilds.
 - The drop limit of 2.5% has to be shared between the SoC grid and the
-  block. At the r19 figures the block takes 2.27% of it.
-- Port registers are clocked up to 122 ps from the mean arrival at SS in
-  r19, against 58.8 ps allowed. The spread shows in the insertion delays
-  and in the port arcs of the views.
+  block (see Power for the block's own share).

@@ -290,6 +290,62 @@ The library check on the ECO netlist passed (removed cells 0, SLVT 4,819,
 5.1%). A second round of repair on the routed parasitics is the next
 step; it has not run.
 
+Whole sign-off run after the skew and ECO stages
+------------------------------------------------
+
+``make signoff OUT=build/r23 SIGNOFF_FLAGS=--record`` ran from a clean
+checkout of 9dbe256 whose build folder held r23's stage databases, so that
+no stage reran (their input hashes matched), at ``-j 8``. Final and GDS had
+been made from the ECO database just before (2.5 minutes). The run's
+verdicts, with the pending rows of 9dbe256:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, structure, design, bench (16), placement, equiv,
+       crossings, coverage, gatesim (24), parasitics, corners, grid,
+       power, mutants, exceptions, clocks, constrained, sdc, macros, ir
+     - pass
+   * - slack
+     - open: setup -116.6 ps at SS in the functional mode, 780 of 24,767
+       endpoints, 21.92 ns in all, worst from
+       ``u_walker.slot[0].u_slot/completion_request`` to ``rc_cpl_did[0]``;
+       hold -2.7 ps at FF in both modes on one endpoint, from
+       ``u_walker.invalidation_far[14]`` to the scan input of
+       ``u_walker.slot[6].u_slot/second_level[2]``
+   * - electrical
+     - open: slew, 221 pins at SS (worst 512.6 ps at ``_48185_/A1``), 10
+       at TT, 10 at FF in both modes; capacitance passes
+   * - lvs
+     - fail: ``gds/wires``, 7 wires, vias or pins of the database missing
+       from the GDS, all on M2 (80.934 121.383, 33.054 182.475, 37.056
+       183.015, 56.994 185.643, 56.994 232.785 um and 2 more)
+   * - drc
+     - fail: the same 7 shapes, and six rule classes that stock blocks do
+       not break, on 80 of the die's 400 windows: V1.M2.EN.2 24,353
+       markers, M3.S.6 3,829, M2.S.6 1,228, V1.S.3 172, M2.S.2 12, M4.S.2 4
+   * - clocks
+     - pass, port skew and clock slew included
+   * - ir
+     - pass: VDD 2.26% (14.2 mV), VSS 2.10% (13.2 mV)
+
+Diagnosis of the two new failures, as far as it went:
+
+- The route stage's DEF of r23 carries 185,349 ``RECT`` patch shapes in
+  its nets, and the DEF of the ECO-routed layout none. The ECO session
+  ran ``pin_access``, the global route and the detailed route in one
+  session, where the route stages split them over two. The DRC classes
+  (V1 enclosure by M2, corner spacing on M2 and M3) are the kind that
+  such patches mend. This is a lead, not a finding.
+- One of the 7 missing shapes belongs to net ``_02252_``: its wire goes
+  on M2 from 82.161 to 80.940 um and on to a point at 80.937 um with an
+  end extension of 0 in the database, as the DEF writes it
+  (``( 80937 * 0 )``); the GDS has that path with a zero end extension.
+  Writing the DEF at the database's units did not change the DEF (the
+  database has 1,000 units a micron). The cause is not established.
+
 Sign-off probe without the ECO
 ------------------------------
 

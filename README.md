@@ -8,42 +8,44 @@ first- and second-level walks in twelve walk slots with two paging-structure
 caches, drains the invalidation queue and writes page requests to memory over
 one AXI4 master. Registers are APB3. Eight SRAM macros hold the caches.
 
-<img src="runs/r23_routed.png" alt="routed layout" height="400">
+<img src="runs/r23_eco_routed.png" alt="routed layout" height="400">
 
-The picture is the routed database of run r23 with fill, drawn from its
-GDS: cache macros on the west edge, the paging-cache pairs at the
-north-east and south-east corners, and the walk slots down the middle,
-where most of the wiring runs. The placed picture of r22 is
-runs/r22_placed.png, and the routed picture of the first pass (r19) is
-runs/routed.png.
+The picture is the final database of run r23 after its skew and ECO
+stages, with fill, drawn from its GDS: cache macros on the west edge, the
+paging-cache pairs at the north-east and south-east corners, and the walk
+slots down the middle, where most of the wiring runs. The routed picture
+of r23 before the ECO stage is runs/r23_routed.png, the placed picture of
+r22 is runs/r22_placed.png, and the routed picture of the first pass (r19)
+is runs/routed.png.
 
-The design is **not signed off**. The first pass went from synthesis to a
-routed GDS and through the whole `signoff run` in both modes (run r19,
-`SIGNOFF FAIL`: 21 checks passed, 7 failed), but the middle of the strip
-could not be routed. The walk slots now select their output buses along
-chains through the slot column, the paging caches keep a start table that
-keeps walks to their leaf reads, and run r23 (RTL 9d99846) routes with no
-detailed-route violation after ten iterations (2 h 8 min at 12 threads).
-Setup on its extracted parasitics is -114.9 ps, and the post-route ECO stage
-that should repair it has not yet run to its end (runs/r23_start_table.rst).
-The whole sign-off has not run on r23. A sign-off probe on its routed layout
-without the ECO stage passes routing, DRC, LVS, hold, clocks, IR drop and
-equivalence, and misses setup at SS (-117.3 ps) and slew (855 pins at SS);
-the sign-off rows below come from that probe, or from r19 where they say so.
-Every miss is listed in signoff/pending with its figure.
+The design is **not signed off**. The whole `make signoff` ran from a clean
+checkout on the final layout of run r23 (RTL 9d99846, flow 9dbe256) and
+ended with `SIGNOFF FAIL` (runs/r23_start_table.rst, section Whole sign-off
+run). The walk slots select their outputs along chains through the slot
+column, and the layout routes at the platform's reserve. A skew stage puts
+207 clock buffers on 146 late capture leaves and an ECO stage repairs and
+routes the whole block again, with no detailed-route violation after eight
+iterations. Against the routed layout before those stages, setup at SS
+went from -117.3 to -116.6 ps with TNS from 30.07 to 21.92 ns, and slew
+pins at SS from 855 to 221; hold at FF misses by 2.7 ps on one endpoint.
+The bench, gate-level simulation, coverage, mutants, equivalence, clocks,
+IR drop, power and the SDC checks pass. The ECO's reroute broke what the
+layout before it passed: sign-off's DRC finds six rule classes that stock
+blocks do not break, and LVS finds 7 M2 wire ends of the database missing
+from the GDS. Every miss is listed in signoff/pending with its figure.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Testbench, twelve runs on the RTL | all pass | 12 of 12 (sign-off `bench` 16 of 16) | `signoff run --only bench` on the bench of fd75eca |
-| Testbench on the synthesized and final netlists | all pass | `gatesim` 24 of 24 | run r19 sign-off |
+| Testbench on the synthesized and final netlists | all pass | `gatesim` 24 of 24 | whole `make signoff` on r23 after the skew and ECO stages |
 | Mutants caught, all and control | 85% and 70% | 30 of 30 (100%) and 17 of 20 (85%); survivors 103, 111 and 112 argued equivalent (see Open) | `signoff run --only mutants` on the bench of fd75eca (same draw) |
 | Coverage of lines and branches | 90% | 99.3% and 98.0% | `signoff run --only lock,design,bench,coverage,mutants` on 9d99846 |
 | Translation interval times walk slots | at most 64 | 5.10 x 12 = 61.2 (large pages 5.15) | `signoff run --only lock,design,bench,coverage,mutants` on 9d99846 |
-| Cells (estimate) | about 50,000 | 82,709 after synthesis, 90,636 placed, 93,278 after the tree, 93,554 at global route, at 12 slots, the allowed count nearest the estimate | run r23 |
-| Removed cells in any netlist | 0 | 0 (synthesis, placed, tree, global route) | run r23 |
-| SLVT share | at most 25% | 3.2% placed, 4.9% after the tree, 5.0% at global route | run r23 |
+| Cells (estimate) | about 50,000 | 82,709 after synthesis, 90,636 placed, 93,278 after the tree, 93,554 at global route, 94,379 after the skew and ECO stages, at 12 slots, the allowed count nearest the estimate | run r23 |
+| Removed cells in any netlist | 0 | 0 (synthesis, placed, tree, global route, ECO, final, hand-off) | run r23 |
+| SLVT share | at most 25% | 3.2% placed, 4.9% after the tree, 5.0% at global route, 5.1% after the ECO | run r23 |
 | Utilization at start | 53% | 52.21% of the frozen 95.58 x 382.32 um core, 4:1 | floorplan check, run r23 |
 | Nets across the slot region, every 20 um | at most half the free vertical tracks | 49.9% at 160 um on the placed database (50.3% in r22, 82% in r20) | `make check-cuts`, run r23 |
 | Placed setup WNS at SS, func, ideal clocks | -59 ps or better | -194.2 ps, TNS -67.6 ns (r22 -164.6 ps) | run r23 |
@@ -52,17 +54,17 @@ Every miss is listed in signoff/pending with its figure.
 | Global route overflow | 0 at the platform's reserve | 7 tracks (5 in r22, 16,647 in r19) | run r23 |
 | Setup and hold at global route parasitics, after repair | 0 | setup -47.2 ps (TNS -0.47 ns), hold +6.5 ps (r22 -34.9 ps, TNS -6.0 ns) | run r23 |
 | Slew after the global route repair, SS | 320 ps | 124 pins over, worst 389 ps | run r23 |
-| Detailed route | no violation | 0 after ten iterations (53,534, 12,843, 11,237, 581, 67, 36, 29, 26, 26, 0), 2 h 8 min at 12 threads | run r23 |
-| Setup and hold on extracted parasitics of the routed database, SS | 0 | setup -114.9 ps (TNS -30.3 ns), hold +0.02 ps; 855 pins over the slew or capacitance limits (worst 491.7 ps); the ECO stage stopped before repairing | run r23, ECO stage log |
-| Setup, all modes and corners | 0 | -117.3 ps at SS in the functional mode (1,055 of 24,767 endpoints); TT and port outputs pass (r19: -618 ps at SS, -178 ps at TT) | sign-off probe on r23's routed layout without the ECO stage (`--only layout,decks,timing,equiv,rtl,structure`) |
-| Hold, all modes and corners | 0 | passes at SS, TT and FF in both modes, pulse width too (r19: -89 ps at FF) | same probe |
-| Slew and capacitance | Liberty and SDC | 855 pins over 320 ps at SS (worst 491.7 ps), 19 at TT, 6 at FF; capacitance passes (r19: 9,765 and 70) | same probe |
-| Clock slew at registers, TT | 60 ps | passes (r19: 41 of 11,463 pins over on shorted clock nets) | same probe |
-| Port register clock skew | 5% of the period | passes at every corner (r19: 122 ps from the mean, 409 of 1,264 over 58.8 ps); 43.0 ps at most on the r23 tree at placement estimates | same probe; run r23 |
-| Static IR drop | at most 2.5% per rail | passed | same probe |
-| DRC, LVS | no error class beyond a stock block's | both pass (r19: 19 DRC rule classes over, 1,589 shorts) | same probe |
-| Equivalence, final to synthesized netlist | proved | passed | same probe |
-| Final netlist against the RTL | proved | failed, from the recoded `read_kind` register of r19's synthesis (fixed since) | run r19 sign-off `rtl` |
+| Detailed route | no violation | route stage: 0 after ten iterations (2 h 8 min); ECO stage's reroute: 0 after eight (53,572, 12,515, 11,370, 666, 49, 3, 3, 0; 1 h 51 min at 12 threads, 37.8 GB) | run r23 |
+| Setup and hold on extracted parasitics, SS | 0 | routed: setup -114.9 ps (TNS -30.3 ns), hold +0.02 ps, 855 slew or capacitance pins; after the skew and ECO stages: setup -109.0 ps (TNS -19.8 ns), hold -0.90 ps, 224 slew pins | run r23, route and ECO stage reports |
+| Setup, all modes and corners | 0 | -116.6 ps at SS in the functional mode (780 of 24,767 endpoints, 21.92 ns in all; worst from a slot's completion request into a port register); TT and port outputs pass (before the ECO -117.3 ps, 1,055 endpoints, 30.07 ns) | whole `make signoff` on r23 after the skew and ECO stages |
+| Hold, all modes and corners | 0 | -2.7 ps at FF in both modes, one scan-shift endpoint (`u_walker.slot[6].u_slot/second_level[2]` SI); SS, TT and pulse width pass (before the ECO all passed) | whole `make signoff` on r23 after the skew and ECO stages |
+| Slew and capacitance | Liberty and SDC | 221 pins over 320 ps at SS (worst 512.6 ps), 10 at TT, 10 at FF; capacitance passes (before the ECO 855, 19 and 6) | whole `make signoff` on r23 after the skew and ECO stages |
+| Clock slew at registers, TT | 60 ps | passes | whole `make signoff` on r23 after the skew and ECO stages |
+| Port register clock skew | 5% of the period | passes at every corner | whole `make signoff` on r23 after the skew and ECO stages |
+| Static IR drop | at most 2.5% per rail | VDD 2.26% (14.2 mV), VSS 2.10% (13.2 mV) | whole `make signoff` on r23 after the skew and ECO stages |
+| DRC, LVS | no error class beyond a stock block's | both fail: DRC in six rule classes (V1.M2.EN.2 24,353, M3.S.6 3,829, M2.S.6 1,228, V1.S.3 172, M2.S.2 12, M4.S.2 4 markers on 80 of 400 windows), LVS `gds/wires` with 7 M2 wire ends missing from the GDS; both passed on r23's routed layout before the ECO stage | whole `make signoff` on r23 after the skew and ECO stages |
+| Equivalence, final to synthesized netlist | proved | passed | whole `make signoff` on r23 after the skew and ECO stages |
+| Final netlist against the RTL | proved | still running when this table was committed (r19: failed, from the recoded `read_kind` register of r19's synthesis, fixed since) | whole `make signoff` on r23 after the skew and ECO stages |
 
 Every run is in runs/runs.csv, with a record for each run that decided
 something. The whole sign-off run of r19 is in runs/r19_signoff.rst and its
@@ -109,28 +111,29 @@ Closed so far:
 
 Open:
 
-- Setup on the routed r23 database is -114.9 ps (TNS -30.3 ns) at SS with
-  855 slew or capacitance pins over. The post-route ECO stage
-  (flow/eco.tcl) has not run to its end: its first form stopped in
-  `repair_design` (RSZ-0074, a global route over the detailed wires left a
-  pin unreached). Its present form clears the stored guides so that the
-  resizer estimates from placement; on a trial on a copy of r23 it repaired
-  setup to -20.3 ps before rerouting and started an incremental route of
-  the 2,450 changed nets, which the out-of-memory handler stopped
-  (runs/r23_start_table.rst, section Post-route ECO).
-- The worst paths after the tree in r23 are the PASID cache's fill compare
-  (behind a 171 ps hold buffer) and the probe request's round trip from the
-  arbiter at the north end to slot 11 and back along the chain; the start
-  lookup that r23 moved was the smaller part. The cut at 160 um is 49.9% of
-  the free vertical tracks, just under half, and the global route has 7
-  tracks of overflow, which the detailed route absorbed.
-- The whole sign-off has not run on the chained design. The sign-off rows
-  above come from a probe on r23's routed layout without the ECO stage, or
-  from r19 where they say so.
+- Setup at SS misses by 116.6 ps (780 endpoints). Useful skew took TNS
+  down by a third, but it leaves port registers in the port window, and
+  the worst paths now end at them (a slot's completion and write requests
+  into the `rc_cpl` and `axi_wdata` registers). The ECO's repair reached
+  +0.004 ps on placement estimates for the nets it changed, and lost it
+  when the whole block was routed again. A second repair round on the
+  routed parasitics has not run.
+- Slew: 221 pins over the limit at SS; hold: one scan-shift endpoint at FF
+  by 2.7 ps. Both come from repair on estimates before the reroute.
+- DRC and LVS: the ECO's reroute left six DRC rule classes beyond a stock
+  block's and 7 M2 wire ends that the GDS does not have. Its DEF has no
+  patch shapes, where the route stage's DEF had 185,349; why the ECO
+  session's detailed route made none is not known yet. The routed layout
+  before the ECO passed both checks.
+- Incremental rerouting of only the changed nets did not work (2.16
+  million violations in its first iteration), so the ECO routes the whole
+  block again, about two hours.
+- The whole sign-off does not pass, so release 1.0 is not marked.
 - The clock tree's insertion delay is 502 ps on average at SS, against the
   aim of about 350 ps.
-- The hand-off views (`make views`, `make check-views`) were built and
-  checked only on the r19 database (runs/views_r19.rst).
+- The hand-off views are built and checked from the final database of r23
+  (`make views`, `make check-views`: every item passed); doc/integration.rst
+  gives their figures.
 - Survivor 31 of the draw on 9d99846 (a slot that leaves its second-level
   probe wait without draining the probe result, in slot 8) is caught by the
   invalidate run, whose climbing-probe case now runs in every slot.
@@ -171,8 +174,8 @@ Open:
 | `make synth floorplan pdn scan place` | Flow through global placement |
 | `make early` | `signoff run --early` on the placed database |
 | `make placed` | Detailed placement and repair, timing at SS |
-| `make cts groute route eco final gds` | Clock tree, global and detailed routing, post-route ECO, fill, GDS |
-| `make signoff` | Every stage to GDS, the whole `signoff run`, then the own checks on the final layout |
+| `make cts groute route skew eco final gds` | Clock tree, global and detailed routing, useful skew, post-route ECO, fill, GDS |
+| `make signoff` | Every stage to GDS, the whole `signoff run`, then the own checks on the final layout (`SIGNOFF_FLAGS=--record` records its figures) |
 | `make check-floorplan check-library` | Floorplan, scan and library targets |
 | `make check-xprop check-scan check-units` | Four-state reset check, scan shift, unit checks |
 | `make check-cuts check-clock` | Nets across the slot region, and the clock tree report |
