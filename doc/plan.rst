@@ -716,13 +716,21 @@ after ``sta::network_changed``, so the skew stage only inserts the buffers
 and writes its database, and the ECO stage reads it in a new session, where
 hold on the delayed registers is repaired with the rest.
 
-Rerouting only the changed nets did not work here: with new guides for
-every net, the detailed router treated the kept wires as conflicts
-(2,164,012 violations 30% into its first iteration on r23, at 42 GB). The
-stage therefore removes every signal wire after legalization and routes
-the whole block again, global route and detailed route with the settings
-of the route stages, for up to 15 iterations, ending early when no
-violation is left.
+Rerouting only the changed nets did not work here: with new guides for every
+net, the detailed router treated the kept wires as conflicts (2,164,012
+violations 30% into its first iteration on r23, at 42 GB). The stage
+therefore removes every signal wire after legalization and routes the whole
+block again, global route and detailed route with the settings of the route
+stages, for up to 15 iterations, ending early when no violation is left. On
+r23 it routed clean in eight iterations (1 h 51 min at 12 threads), but
+sign-off's DRC then found six rule classes that the route stage's layout did
+not break (V1 enclosure by M2 and corner spacing on M2 and M3 the most), and
+LVS 7 M2 wire ends of the database missing from the GDS. The ECO's DEF has
+no patch shapes, where the route stage's DEF had 185,349; the route stages
+split pin access and global route from the detailed route over two sessions,
+and the ECO stage runs them in one. Why no patches were made is not yet
+known, and until it is the ECO's layout is not the better one for DRC and
+LVS.
 
 ASAP7's technology LEF has no antenna rules, so no diodes are inserted.
 After routing every row is closed with plain filler cells of the three Vts,
