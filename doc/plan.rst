@@ -726,11 +726,10 @@ r23 it routed clean in eight iterations (1 h 51 min at 12 threads), but
 sign-off's DRC then found six rule classes that the route stage's layout did
 not break (V1 enclosure by M2 and corner spacing on M2 and M3 the most), and
 LVS 7 M2 wire ends of the database missing from the GDS. The ECO's DEF has
-no patch shapes, where the route stage's DEF had 185,349; the route stages
-split pin access and global route from the detailed route over two sessions,
-and the ECO stage runs them in one. Why no patches were made is not yet
-known, and until it is the ECO's layout is not the better one for DRC and
-LVS.
+no patch shapes, where the route stage's DEF had 185,349: the stage wrote
+its database after extract_parasitics, which drops the detailed router's
+patches from the wires (sign-off's routing check says so in a note). The
+stage now writes its database before extraction; it has not run again since.
 
 ASAP7's technology LEF has no antenna rules, so no diodes are inserted.
 After routing every row is closed with plain filler cells of the three Vts,

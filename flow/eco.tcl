@@ -168,6 +168,13 @@ check_antennas
 set violations [detailed_route_num_drvs]
 puts "eco: $violations violations"
 
+# The database is written before extraction: extract_parasitics drops the
+# detailed router's patch shapes from the wires. Written after it on r23,
+# the layout lost them, and sign-off found six DRC rule classes, 7 wire ends
+# missing from the GDS and corner-spacing violations in the routing check.
+write_db $out/9_eco.odb
+write_verilog $out/9_eco.v
+
 # REPORTS
 extract_both_corners $out/9_eco.spef
 set report $out/reports/eco_timing.txt
@@ -186,6 +193,3 @@ report_checks -path_delay max -group_path_count 10 -format summary
 report_checks -path_delay min -group_path_count 10 -format summary
 sta::redirect_file_end
 report_worst_slack -min
-
-write_db $out/9_eco.odb
-write_verilog $out/9_eco.v

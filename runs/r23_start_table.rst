@@ -331,20 +331,22 @@ verdicts, with the pending rows of 9dbe256:
    * - ir
      - pass: VDD 2.26% (14.2 mV), VSS 2.10% (13.2 mV)
 
-Diagnosis of the two new failures, as far as it went:
+   * - routing
+     - fail: corner spacing on M2 to M7 (2,851, 11,491, 5,673, 393, 10 and
+       2), end-of-line rules on M2 to M4, metal spacing on M2 (2), with
+       the note "no wire has a patch: extract_parasitics drops them, so
+       write the database and the DEF before it"
 
-- The route stage's DEF of r23 carries 185,349 ``RECT`` patch shapes in
-  its nets, and the DEF of the ECO-routed layout none. The ECO session
-  ran ``pin_access``, the global route and the detailed route in one
-  session, where the route stages split them over two. The DRC classes
-  (V1 enclosure by M2, corner spacing on M2 and M3) are the kind that
-  such patches mend. This is a lead, not a finding.
-- One of the 7 missing shapes belongs to net ``_02252_``: its wire goes
-  on M2 from 82.161 to 80.940 um and on to a point at 80.937 um with an
-  end extension of 0 in the database, as the DEF writes it
-  (``( 80937 * 0 )``); the GDS has that path with a zero end extension.
-  Writing the DEF at the database's units did not change the DEF (the
-  database has 1,000 units a micron). The cause is not established.
+Cause of the three new failures: the ECO stage wrote its database after
+its report's ``extract_parasitics``, which drops the detailed router's
+patch shapes from the wires. The route stage writes before any
+extraction, and its DEF carries 185,349 ``RECT`` patch shapes; the ECO's
+DEF has none. The missing patches account for the V1 enclosure and corner
+spacing markers, and for the 7 wire ends that LVS misses (for example net
+``_02252_``, whose M2 wire ends 3 nm past its last via with no extension,
+where the patch belonged). flow/eco.tcl now writes its database before
+extraction. The stage has not run again: it takes about 2 h 30 min with
+its full reroute, which did not fit in the session after this run.
 
 Sign-off probe without the ECO
 ------------------------------

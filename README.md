@@ -29,10 +29,11 @@ iterations. Against the routed layout before those stages, setup at SS
 went from -117.3 to -116.6 ps with TNS from 30.07 to 21.92 ns, and slew
 pins at SS from 855 to 221; hold at FF misses by 2.7 ps on one endpoint.
 The bench, gate-level simulation, coverage, mutants, equivalence, clocks,
-IR drop, power and the SDC checks pass. The ECO's reroute broke what the
-layout before it passed: sign-off's DRC finds six rule classes that stock
-blocks do not break, and LVS finds 7 M2 wire ends of the database missing
-from the GDS. Every miss is listed in signoff/pending with its figure.
+IR drop, power and the SDC checks pass. The ECO stage wrote its database
+after extraction, which drops the detailed router's patch shapes, so
+DRC, LVS and the routing check fail where the layout before it passed;
+the stage is fixed and has not run again. Every miss is listed in
+signoff/pending with its figure.
 
 ## Targets and results
 
@@ -62,7 +63,7 @@ from the GDS. Every miss is listed in signoff/pending with its figure.
 | Clock slew at registers, TT | 60 ps | passes | whole `make signoff` on r23 after the skew and ECO stages |
 | Port register clock skew | 5% of the period | passes at every corner | whole `make signoff` on r23 after the skew and ECO stages |
 | Static IR drop | at most 2.5% per rail | VDD 2.26% (14.2 mV), VSS 2.10% (13.2 mV) | whole `make signoff` on r23 after the skew and ECO stages |
-| DRC, LVS | no error class beyond a stock block's | both fail: DRC in six rule classes (V1.M2.EN.2 24,353, M3.S.6 3,829, M2.S.6 1,228, V1.S.3 172, M2.S.2 12, M4.S.2 4 markers on 80 of 400 windows), LVS `gds/wires` with 7 M2 wire ends missing from the GDS; both passed on r23's routed layout before the ECO stage | whole `make signoff` on r23 after the skew and ECO stages |
+| DRC, LVS, routing | no error class beyond a stock block's | all three fail after the ECO stage, whose database lost the router's patch shapes: DRC in six rule classes (V1.M2.EN.2 24,353, M3.S.6 3,829, M2.S.6 1,228, V1.S.3 172, M2.S.2 12, M4.S.2 4 markers on 80 of 400 windows), LVS `gds/wires` with 7 M2 wire ends missing from the GDS, routing with corner spacing on M2 to M7; all passed on r23's routed layout before the ECO stage | whole `make signoff` on r23 after the skew and ECO stages |
 | Equivalence, final to synthesized netlist | proved | passed | whole `make signoff` on r23 after the skew and ECO stages |
 | Final netlist against the RTL | proved | still running when this table was committed (r19: failed, from the recoded `read_kind` register of r19's synthesis, fixed since) | whole `make signoff` on r23 after the skew and ECO stages |
 
@@ -120,11 +121,14 @@ Open:
   routed parasitics has not run.
 - Slew: 221 pins over the limit at SS; hold: one scan-shift endpoint at FF
   by 2.7 ps. Both come from repair on estimates before the reroute.
-- DRC and LVS: the ECO's reroute left six DRC rule classes beyond a stock
-  block's and 7 M2 wire ends that the GDS does not have. Its DEF has no
-  patch shapes, where the route stage's DEF had 185,349; why the ECO
-  session's detailed route made none is not known yet. The routed layout
-  before the ECO passed both checks.
+- DRC, LVS and the routing check: the ECO's layout lost the detailed
+  router's patch shapes, because the stage wrote its database after
+  `extract_parasitics`, which drops them (sign-off's routing check says so
+  in a note). Sign-off then found six DRC rule classes beyond a stock
+  block's, 7 M2 wire ends missing from the GDS and corner-spacing
+  violations on M2 to M7. The routed layout before the ECO passed all
+  three. flow/eco.tcl now writes the database before extraction; the
+  stage has not run again since (about 2 h 30 min).
 - Incremental rerouting of only the changed nets did not work (2.16
   million violations in its first iteration), so the ECO routes the whole
   block again, about two hours.
