@@ -330,7 +330,6 @@ verdicts, with the pending rows of 9dbe256:
      - pass, port skew and clock slew included
    * - ir
      - pass: VDD 2.26% (14.2 mV), VSS 2.10% (13.2 mV)
-
    * - routing
      - fail: corner spacing on M2 to M7 (2,851, 11,491, 5,673, 393, 10 and
        2), end-of-line rules on M2 to M4, metal spacing on M2 (2), with
