@@ -336,6 +336,13 @@ verdicts, with the pending rows of 9dbe256:
        the note "no wire has a patch: extract_parasitics drops them, so
        write the database and the DEF before it"
 
+The ``rtl`` check (final netlist against the RTL) was still running 1 h
+38 min into the run, after every other check had ended, so the run's
+verdict line, its recorded figures (runs/signoff.csv) and the project's own
+checks that ``make signoff`` runs after it were not available when this
+record was committed. Its verdict is already SIGNOFF FAIL from lvs, drc and
+routing.
+
 Cause of the three new failures: the ECO stage wrote its database after
 its report's ``extract_parasitics``, which drops the detailed router's
 patch shapes from the wires. The route stage writes before any
