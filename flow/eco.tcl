@@ -35,6 +35,24 @@ puts "eco: [count_wires $block] routed nets at load"
 foreach net [$block getNets] {
     $net clearGuides
 }
+# The resizer estimates every net that it touches from placement, with the
+# platform's signal wire RC. On the routed r23 layout after the first ECO
+# (runs/r23_eco_calibration.rst) those estimates read setup at -32.9 ps and
+# TNS -0.12 ns where extraction read -109.0 ps and -19.76 ns: a repair on
+# them gains on paper what the routed wires take back. With the signal RC
+# scaled by 1.10 the estimates read -101.1 ps and -22.1 ns, and 125 slew
+# pins against extraction's 224, so the repair runs on that scale with a
+# slew margin for the rest.
+set wire_rc_scale 1.10
+set channel [open $platform/setRC.tcl]
+set rc_text [read $channel]
+close $channel
+if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $rc_text -> wire_r wire_c]} {
+    error "no signal wire RC in $platform/setRC.tcl"
+}
+set_wire_rc -signal -resistance [expr {$wire_r * $wire_rc_scale}] \
+    -capacitance [expr {$wire_c * $wire_rc_scale}]
+puts "eco: signal wire RC [expr {$wire_r * $wire_rc_scale}] kohm/um, [expr {$wire_c * $wire_rc_scale}] fF/um"
 estimate_parasitics -placement
 extract_both_corners $out/9_skew.spef
 # The nets of the skew buffers have no wire, so extraction leaves them out:
@@ -78,13 +96,16 @@ foreach inst [$block getInsts] {
 # Design repair first, then setup in the functional mode with scan_en held
 # low, then hold at SS and FF with scan_en free, so that shift paths are
 # repaired too. Unrepaired nets keep their extracted parasitics.
-repair_design -verbose
+# The margins cover what the reroute moved on r23 after the first ECO: own
+# extraction read setup 7.6 ps better than sign-off, and hold 7.7 ps worse
+# than the 5 ps margin that the repair had reached.
+repair_design -slew_margin 15 -cap_margin 10 -verbose
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100 -max_passes 10 -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10 -verbose
 unset_case_analysis [get_ports scan_en]
 unset_dont_use $hold_buffers
 source flow/hold.tcl
-repair_hold_rounds 5
+repair_hold_rounds 12
 set_dont_use $hold_buffers
 
 # LEGALIZATION
