@@ -20,9 +20,10 @@ The SoC connects it as follows:
 - VDD and VSS on the M8 and M9 mesh over the whole block.
 
 The block is not signed off (see Open items). The views and the figures in
-these notes come from the final database of run r23, after its skew and ECO
-stages: routed with no detailed-route violation, but with setup at SS
-missed by 109 ps on its extracted parasitics. They show what the SoC
+these notes come from the final database of run r23, after its skew stage
+and the second run of its ECO stage. It routes with no detailed-route
+violation and passes sign-off's DRC and LVS, but misses setup at SS by
+65.8 ps and the slew limit on 22 pins. The views show what the SoC
 receives and how it is checked, and every figure taken from them will be
 replaced when the views are built from a signed-off database.
 
@@ -205,12 +206,12 @@ typical views, so their own clock arrivals at SS and FF are estimates.
      - TT
      - FF
    * - ``clk``
-     - 398 to 553
-     - 296 to 403
-     - 237 to 320
+     - 403 to 559
+     - 301 to 409
+     - 242 to 324
    * - ``pclk``
      - 71 to 88
-     - 51 to 63
+     - 51 to 64
      - 40 to 50
 
 The ``clk`` spread includes the skew stage's buffers, which delay 146 leaf
@@ -293,7 +294,7 @@ abstract leaves M8 and M9 unblocked so that the SoC mesh can overlap the
 pins, and the SoC must put nothing else on those layers over the block.
 
 Sign-off judged the static drop of run r23 (final database, after its skew
-and ECO stages) at SS with the supply ideal on the five M9 pin shapes of
+stage and the second run of its ECO stage) at SS with the supply ideal on the five M9 pin shapes of
 each net: 2.26% (14.2 mV) on VDD and 2.10% (13.2 mV) on VSS, against the
 limit of 2.5%, on the workload of the testbench. These figures are
 estimates, because the SRAM power is the specification's fixed 3 mW or
@@ -333,10 +334,11 @@ has an odd number of flops (chains 3 to 6 in r23).
 
 No chain mixes clocks or ends on a synchronizer's first stage. The chains
 are stitched by location after the power grid, so their lengths and end
-flops can change with each layout. The shift simulation of the project's own
-checks passed through all eight chains of r19. In the functional mode
-sign-off holds ``scan_en`` at 0, and the functional ports keep their budgets
-in the scan mode, since they stay connected while the chains shift.
+flops can change with each layout. The shift simulation of the project's
+own checks passed through all eight chains of the final layout of r23. In
+the functional mode sign-off holds ``scan_en`` at 0, and the functional
+ports keep their budgets in the scan mode, since they stay connected while
+the chains shift.
 
 Views
 -----
@@ -433,16 +435,16 @@ Checks of the views
   with the same definitions (no derate, no uncertainty, input delay 0, no
   outside load). Each must agree within 1%, or 0.5 ps where that is more.
 
-On the views of run r23 (final database after the skew and ECO stages)
-every item passed, and every arc agreed with OpenSTA to 0.01 ps. On the
-views of run r19 the check failed, as it must, on a copy of the views
-without the ``rc_req_valid`` pin and on one whose TT setup arc of
-``rc_req_valid`` was made 5% larger. ``tests/cases/bad_inputs/run.sh`` makes
+On the views of run r23 (final database after the skew stage and the
+second run of the ECO stage) every item passed, and every arc agreed with
+OpenSTA to 0.01 ps. On the views of run r19 the check failed, as it
+must, on a copy of the views without the ``rc_req_valid`` pin and on one
+whose TT setup arc of ``rc_req_valid`` was made 5% larger. ``tests/cases/bad_inputs/run.sh`` makes
 both faults (case ``views``).
 
 ``make views`` also runs the library check on the hand-off netlist. On the
-netlist of run r23 it found 94,379 cells, none outside the reduced library,
-and 4,819 SLVT cells (5.1%).
+netlist of run r23 it found 95,426 cells, none outside the reduced library,
+and 4,980 SLVT cells (5.2%).
 
 Reduced library
 ---------------
@@ -482,15 +484,11 @@ Open items
 ----------
 
 - The block is not signed off. Every miss of the last whole sign-off run
-  (run r23 after its skew and ECO stages) stands in ``signoff/pending``
-  with its figure.
-- The views are built from that final database. Its detailed route ended
-  with no violation in the router's own check, but sign-off's DRC deck
-  finds six rule classes that stock blocks do not break (M2 and M3 corner
-  spacing, V1 enclosure by M2 and others), and 7 M2 wire ends of the
-  database are missing from its GDS. The routed layout of r23 before the
-  ECO stage passed both checks, with setup missed by 117 ps at SS. The
-  SoC must not take this layout for a DRC-clean abstract yet.
+  (run r23 after the second run of its ECO stage) stands in
+  ``signoff/pending`` with its figure: setup at SS in the functional mode
+  (-65.8 ps on 521 endpoints) and slew (22 pins at SS, 7 at TT and FF).
+  The missed setup paths run between registers inside the block, so they
+  do not show in the timing views, which model the ports only.
 - The LEF and Liberty views are not committed. At release they go under
   ``views/`` with ``[[rebuilt]]`` entries in the sign-off configuration,
   which hold them equal to the views that the release rebuilds.

@@ -729,7 +729,19 @@ LVS 7 M2 wire ends of the database missing from the GDS. The ECO's DEF has
 no patch shapes, where the route stage's DEF had 185,349: the stage wrote
 its database after extract_parasitics, which drops the detailed router's
 patches from the wires (sign-off's routing check says so in a note). The
-stage now writes its database before extraction; it has not run again since.
+stage now writes its database before extraction.
+
+The resizer estimates every net that it touches from placement, and with the
+platform's signal wire RC those estimates are low on this strip. On the
+routed database of the first ECO run they read setup at -32.9 ps where
+extraction read -109.0 ps, so a repair that swapped a net from its
+extracted parasitics to an estimate gained on paper only. A scale of 1.10
+on the signal wire RC matches the worst slack and the total within 10%
+(runs/r23_eco_calibration.rst), and the stage now repairs at that scale,
+with margins of 15% on slew, 10% on capacitance, 10 ps on setup and 12 ps
+on hold. In its second run the routed result read setup -58.0 ps on its
+own extraction, from -109.0 ps, with hold +7.3 ps and 22 slew pins over,
+from 224.
 
 ASAP7's technology LEF has no antenna rules, so no diodes are inserted.
 After routing every row is closed with plain filler cells of the three Vts,

@@ -53,3 +53,61 @@ Hold at FF was not compared, and the gated clock nets of the walk slots
 back (OpenSTA warning STA-1650, 1,000 messages before its limit), so they
 keep estimates in both the probe and the stage. Sign-off extracts them
 itself.
+
+Second ECO run
+--------------
+
+The stage ran again on the same skew database (207 clock buffers on 146
+leaves) at 12 threads, with the scale, the margins and the write order
+fixed above. Its repair reached -2.0 ps on the scaled estimates, not its
+10 ps margin (RSZ-0062), and the routed result lost 56 ps of that, where
+the first run lost 109 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First ECO run
+     - Second ECO run
+   * - Setup before repair, extracted and estimated nets
+     - -100.5 ps (TNS -13.4 ns)
+     - -100.5 ps (TNS -13.2 ns)
+   * - Design repair
+     - 252 buffers on 173 nets, 51 resized
+     - 763 buffers on 457 nets, 240 resized
+   * - Setup repair
+     - 309 resized, 16 buffers, +0.004 ps
+     - 613 resized (284 up, 329 Vt), 23 buffers, -2.0 ps
+   * - Hold repair
+     - 352 buffers, +5.0 ps
+     - 425 buffers, +12.0 ps
+   * - Cells added, resized or moved
+     - 1,171
+     - 2,642
+   * - Global route overflow, detailed route iterations to 0
+     - 5 cells, 8 (1 h 51 min)
+     - 9 cells, 9 (1 h 47 min, 38.2 GB)
+   * - Wire and vias
+     - 1,117,582 um
+     - 1,117,647 um, 1,305,381 vias
+   * - Patch shapes in the final DEF
+     - 0
+     - 186,708
+   * - Setup at SS, own extraction
+     - -109.0 ps (TNS -19.76 ns)
+     - -58.0 ps (TNS -8.57 ns)
+   * - Hold, own extraction (SS and FF, both modes)
+     - -0.90 ps
+     - +7.31 ps
+   * - Slew pins over 320 ps at SS, own extraction
+     - 224 (worst 512.6 ps)
+     - 22 (worst 417.1 ps)
+   * - Cells and SLVT share (ECO netlist)
+     - 94,379, 5.1%
+     - 95,426, 5.2%
+
+The detailed route counted 52,646, 12,896, 11,243, 647, 70, 27, 21, 21 and
+0 violations. The worst own slew pins are an output buffer's input
+(``output2172/A``, 417 ps), two nets that the repair left long, and the
+scan enables of the ``u_entry_fill`` clock gates. Setup still misses at
+port registers, where the slot chains end and useful skew cannot help.
