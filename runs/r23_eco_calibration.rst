@@ -111,3 +111,52 @@ The detailed route counted 52,646, 12,896, 11,243, 647, 70, 27, 21, 21 and
 (``output2172/A``, 417 ps), two nets that the repair left long, and the
 scan enables of the ``u_entry_fill`` clock gates. Setup still misses at
 port registers, where the slot chains end and useful skew cannot help.
+
+Whole sign-off run
+------------------
+
+``make signoff OUT=build/r23 THREADS=10 SIGNOFF_FLAGS=--record`` ran from a
+clean clone of commit 20b77a6 on this layout. The lines of the two checks
+that missed:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 1673 s
+           fail slew/func/SS: 22 pins over; worst output2172/A 0.4171 ns (at most 0.32)
+           fail slew/func/TT: 7 pins over; worst u_entry_fill.u_held_gate.u_icg_leaf443/SE 0.3476 ns
+           fail slew/func/FF: 7 pins over; worst u_entry_fill.u_held_gate.u_icg_leaf443/SE 0.351 ns
+   OPEN  slack        35 of 36 items passed, 1685 s
+           fail setup/func/SS: -0.065815 ns (at least 0), u_walker.slot[0].u_slot/read_request$_SDFF_PP0_/QN
+           to u_axi_master.u_ar_buffer.skid_data[52]$_DFFE_PP_/D; 521 of 24767 endpoints miss, by 7.245 ns in all
+
+The scan mode repeats the three slew items. DRC (on 80 of 400 windows),
+LVS, routing, hold at every corner in both modes, clocks, IR drop (VDD
+2.26%, VSS 2.10%) and every other check that had ended passed.
+
+The 521 failing endpoints fall into two main families (from the run's SS
+timing table, grouped by register name):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Endpoints
+     - Worst
+   * - A slot's read, write, probe or fill request across the strip and along
+       the slot chain into the AXI registers, the AXI master's ID tables and
+       skid buffers, and the paging caches' ``queued_key`` and ``new_way``
+     - 268
+     - -65.8 ps
+   * - ``context_result_valid`` into the walk slots' entry registers, a
+       broadcast from one register to all twelve slots
+     - 240
+     - -43.6 ps
+   * - Others, mostly the context cache's ``compare_set`` into the PASID
+       cache's entry SRAM and the PASID cache's ``pending_sid``
+     - 13
+     - -37.4 ps
+
+Both are wire along the strip. The first needs the requests to leave the
+slot column earlier or to be registered on their way (the review's DR-15
+applies to any stage on the read path), and the second a copy of the
+result-valid register for each group of slots.
