@@ -10,43 +10,42 @@ one AXI4 master. Registers are APB3. Eight SRAM macros hold the caches.
 
 <img src="runs/r23_eco_routed.png" alt="routed layout" height="400">
 
-The picture is the final database of run r23 after its skew and ECO
-stages, with fill, drawn from its GDS: cache macros on the west edge, the
-paging-cache pairs at the north-east and south-east corners, and the walk
-slots down the middle, where most of the wiring runs. The routed picture
-of r23 before the ECO stage is runs/r23_routed.png, the placed picture of
-r22 is runs/r22_placed.png, and the routed picture of the first pass (r19)
-is runs/routed.png.
+The picture is the final database of run r23 after its skew stage and the
+second run of its ECO stage, with fill, drawn from its GDS: cache macros on
+the west edge, the paging-cache pairs at the north-east and south-east
+corners, and the walk slots down the middle, where most of the wiring runs.
+The routed picture of r23 before the ECO stage is runs/r23_routed.png, the
+placed picture of r22 is runs/r22_placed.png, and the routed picture of the
+first pass (r19) is runs/routed.png.
 
 The design is **not signed off**. The whole `make signoff` ran from a clean
-checkout on the final layout of run r23 (RTL 9d99846, flow 9dbe256) and
-ended with `SIGNOFF FAIL` (runs/r23_start_table.rst, section Whole sign-off
-run). The walk slots select their outputs along chains through the slot
-column, and the layout routes at the platform's reserve. A skew stage puts
-207 clock buffers on 146 late capture leaves and an ECO stage repairs and
-routes the whole block again, with no detailed-route violation after eight
-iterations. Against the routed layout before those stages, setup at SS
-went from -117.3 to -116.6 ps with TNS from 30.07 to 21.92 ns, and slew
-pins at SS from 855 to 221; hold at FF misses by 2.7 ps on one endpoint.
-The bench, gate-level simulation, coverage, mutants, equivalence, clocks,
-IR drop, power and the SDC checks pass. The ECO stage wrote its database
-after extraction, which drops the detailed router's patch shapes, so
-DRC, LVS and the routing check fail where the layout before it passed;
-the stage is fixed and has not run again. Every miss is listed in
-signoff/pending with its figure.
+checkout (commit 20b77a6) on the final layout of run r23 (RTL 9d99846).
+Its last check, the final netlist against the RTL, was still running more
+than an hour after the others had ended when this was written, so the run
+has no verdict line yet. The walk slots select their outputs along
+chains through the slot column, and the layout routes at the platform's
+reserve. A skew stage puts 207 clock buffers on 146 late capture leaves,
+and an ECO stage repairs on placement estimates at 1.10 times the
+platform's wire RC (fitted on the routed layout) and routes the whole block
+again, with no detailed-route violation after nine iterations. Setup at SS
+in the functional mode misses by 65.8 ps on 521 endpoints (7.25 ns in all),
+from -117.3 ps and 30.07 ns on the routed layout before those stages, and
+22 pins at SS and 7 at TT and FF are over the slew limit. Every other check
+of the run passes, DRC and LVS included. Both misses are listed in
+signoff/pending with their figures and causes.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Testbench, twelve runs on the RTL | all pass | 12 of 12 (sign-off `bench` 16 of 16) | `signoff run --only bench` on the bench of fd75eca |
-| Testbench on the synthesized and final netlists | all pass | `gatesim` 24 of 24 | whole `make signoff` on r23 after the skew and ECO stages |
+| Testbench on the synthesized and final netlists | all pass | `gatesim` 24 of 24 | whole `make signoff` on r23 after the second ECO run |
 | Mutants caught, all and control | 85% and 70% | 30 of 30 (100%) and 17 of 20 (85%); survivors 103, 111 and 112 argued equivalent (see Open) | `signoff run --only mutants` on the bench of fd75eca (same draw) |
 | Coverage of lines and branches | 90% | 99.3% and 98.0% | `signoff run --only lock,design,bench,coverage,mutants` on 9d99846 |
 | Translation interval times walk slots | at most 64 | 5.10 x 12 = 61.2 (large pages 5.15) | `signoff run --only lock,design,bench,coverage,mutants` on 9d99846 |
-| Cells (estimate) | about 50,000 | 82,709 after synthesis, 90,636 placed, 93,278 after the tree, 93,554 at global route, 94,379 after the skew and ECO stages, at 12 slots, the allowed count nearest the estimate | run r23 |
+| Cells (estimate) | about 50,000 | 82,709 after synthesis, 90,636 placed, 93,278 after the tree, 93,554 at global route, 95,426 after the skew and ECO stages, at 12 slots, the allowed count nearest the estimate | run r23 |
 | Removed cells in any netlist | 0 | 0 (synthesis, placed, tree, global route, ECO, final, hand-off) | run r23 |
-| SLVT share | at most 25% | 3.2% placed, 4.9% after the tree, 5.0% at global route, 5.1% after the ECO | run r23 |
+| SLVT share | at most 25% | 3.2% placed, 4.9% after the tree, 5.0% at global route, 5.2% after the ECO | run r23 |
 | Utilization at start | 53% | 52.21% of the frozen 95.58 x 382.32 um core, 4:1 | floorplan check, run r23 |
 | Nets across the slot region, every 20 um | at most half the free vertical tracks | 49.9% at 160 um on the placed database (50.3% in r22, 82% in r20) | `make check-cuts`, run r23 |
 | Placed setup WNS at SS, func, ideal clocks | -59 ps or better | -194.2 ps, TNS -67.6 ns (r22 -164.6 ps) | run r23 |
@@ -55,17 +54,17 @@ signoff/pending with its figure.
 | Global route overflow | 0 at the platform's reserve | 7 tracks (5 in r22, 16,647 in r19) | run r23 |
 | Setup and hold at global route parasitics, after repair | 0 | setup -47.2 ps (TNS -0.47 ns), hold +6.5 ps (r22 -34.9 ps, TNS -6.0 ns) | run r23 |
 | Slew after the global route repair, SS | 320 ps | 124 pins over, worst 389 ps | run r23 |
-| Detailed route | no violation | route stage: 0 after ten iterations (2 h 8 min); ECO stage's reroute: 0 after eight (53,572, 12,515, 11,370, 666, 49, 3, 3, 0; 1 h 51 min at 12 threads, 37.8 GB) | run r23 |
-| Setup and hold on extracted parasitics, SS | 0 | routed: setup -114.9 ps (TNS -30.3 ns), hold +0.02 ps, 855 slew or capacitance pins; after the skew and ECO stages: setup -109.0 ps (TNS -19.8 ns), hold -0.90 ps, 224 slew pins | run r23, route and ECO stage reports |
-| Setup, all modes and corners | 0 | -116.6 ps at SS in the functional mode (780 of 24,767 endpoints, 21.92 ns in all; worst from a slot's completion request into a port register); TT and port outputs pass (before the ECO -117.3 ps, 1,055 endpoints, 30.07 ns) | whole `make signoff` on r23 after the skew and ECO stages |
-| Hold, all modes and corners | 0 | -2.7 ps at FF in both modes, one scan-shift endpoint (`u_walker.slot[6].u_slot/second_level[2]` SI); SS, TT and pulse width pass (before the ECO all passed) | whole `make signoff` on r23 after the skew and ECO stages |
-| Slew and capacitance | Liberty and SDC | 221 pins over 320 ps at SS (worst 512.6 ps), 10 at TT, 10 at FF; capacitance passes (before the ECO 855, 19 and 6) | whole `make signoff` on r23 after the skew and ECO stages |
-| Clock slew at registers, TT | 60 ps | passes | whole `make signoff` on r23 after the skew and ECO stages |
-| Port register clock skew | 5% of the period | passes at every corner | whole `make signoff` on r23 after the skew and ECO stages |
-| Static IR drop | at most 2.5% per rail | VDD 2.26% (14.2 mV), VSS 2.10% (13.2 mV) | whole `make signoff` on r23 after the skew and ECO stages |
-| DRC, LVS, routing | no error class beyond a stock block's | all three fail after the ECO stage, whose database lost the router's patch shapes: DRC in six rule classes (V1.M2.EN.2 24,353, M3.S.6 3,829, M2.S.6 1,228, V1.S.3 172, M2.S.2 12, M4.S.2 4 markers on 80 of 400 windows), LVS `gds/wires` with 7 M2 wire ends missing from the GDS, routing with corner spacing on M2 to M7; all passed on r23's routed layout before the ECO stage | whole `make signoff` on r23 after the skew and ECO stages |
-| Equivalence, final to synthesized netlist | proved | passed | whole `make signoff` on r23 after the skew and ECO stages |
-| Final netlist against the RTL | proved | still running when this table was committed (r19: failed, from the recoded `read_kind` register of r19's synthesis, fixed since) | whole `make signoff` on r23 after the skew and ECO stages |
+| Detailed route | no violation | route stage: 0 after ten iterations (2 h 8 min); second ECO run's reroute: 0 after nine (52,646, 12,896, 11,243, 647, 70, 27, 21, 21, 0; 1 h 47 min at 12 threads, 38.2 GB) | run r23 |
+| Setup and hold on extracted parasitics, SS | 0 | routed: setup -114.9 ps (TNS -30.3 ns), hold +0.02 ps, 855 slew or capacitance pins; first ECO run: -109.0 ps (TNS -19.8 ns), hold -0.90 ps, 224 slew pins; second ECO run: -58.0 ps (TNS -8.57 ns), hold +7.31 ps, 22 slew pins | run r23, route and ECO stage reports |
+| Setup, all modes and corners | 0 | -65.8 ps at SS in the functional mode (521 of 24,767 endpoints, 7.25 ns in all; worst from a slot's read request along the slot chain into the AXI read-address skid buffer); TT, the scan mode and port outputs pass (first ECO run -116.6 ps, 780 endpoints, 21.92 ns; before the ECO -117.3 ps) | whole `make signoff` on r23 after the second ECO run |
+| Hold, all modes and corners | 0 | passes at SS, TT and FF in both modes, pulse width passes (first ECO run: -2.7 ps at FF on one scan-shift endpoint) | whole `make signoff` on r23 after the second ECO run |
+| Slew and capacitance | Liberty and SDC | 22 pins over 320 ps at SS (worst 417.1 ps, an output buffer's input), 7 at TT and 7 at FF (worst 351 ps, scan enables of the `u_entry_fill` clock gates); capacitance passes (first ECO run 221, 10 and 10; before the ECO 855, 19 and 6) | whole `make signoff` on r23 after the second ECO run |
+| Clock slew at registers, TT | 60 ps | passes | whole `make signoff` on r23 after the second ECO run |
+| Port register clock skew | 5% of the period | passes at every corner | whole `make signoff` on r23 after the second ECO run |
+| Static IR drop | at most 2.5% per rail | VDD 2.26% (14.2 mV), VSS 2.10% (13.2 mV) | whole `make signoff` on r23 after the second ECO run |
+| DRC, LVS, routing | no error class beyond a stock block's | DRC and LVS pass (DRC on 80 of 400 windows; 50,517 markers in 16 rules that stock blocks break too); routing passes (first ECO run: all three failed, its database had lost the router's patch shapes) | whole `make signoff` on r23 after the second ECO run |
+| Equivalence, final to synthesized netlist | proved | passed | whole `make signoff` on r23 after the second ECO run |
+| Final netlist against the RTL | proved | still running when this table was committed (its ABC proof step ended 23 minutes into the run, and the check ran on for over an hour after it) | whole `make signoff` on r23 after the second ECO run |
 
 Every run is in runs/runs.csv, with a record for each run that decided
 something. The whole sign-off run of r19 is in runs/r19_signoff.rst and its
@@ -105,30 +104,30 @@ Closed so far:
   Caches) asks; the bench run `leaf_reads` passes (RTL 9d99846).
 - Own checks: floorplan and scan targets with the frozen outline, library,
   four-state reset simulation on RTL and netlists, scan shift through every
-  chain. On the routed r19 layout all pass (`make check-final`: library on
-  five netlists, four-state on the final netlist, shift through all eight
-  chains in 348 s, floorplan). Each has been seen to fail on a bad input
+  chain. On the final layout of r23 after the second ECO run all pass
+  (`make check-final`: library on six netlists, four-state on the final
+  netlist, shift through all eight chains in 340 s, floorplan 25 of 25). Each has been seen to fail on a bad input
   (runs/own_checks_bad_inputs.rst).
 
 Open:
 
-- Setup at SS misses by 116.6 ps (780 endpoints). Useful skew took TNS
-  down by a third, but it leaves port registers in the port window, and
-  the worst paths now end at them (a slot's completion and write requests
-  into the `rc_cpl` and `axi_wdata` registers). The ECO's repair reached
-  +0.004 ps on placement estimates for the nets it changed, and lost it
-  when the whole block was routed again. A second repair round on the
-  routed parasitics has not run.
-- Slew: 221 pins over the limit at SS; hold: one scan-shift endpoint at FF
-  by 2.7 ps. Both come from repair on estimates before the reroute.
-- DRC, LVS and the routing check: the ECO's layout lost the detailed
-  router's patch shapes, because the stage wrote its database after
-  `extract_parasitics`, which drops them (sign-off's routing check says so
-  in a note). Sign-off then found six DRC rule classes beyond a stock
-  block's, 7 M2 wire ends missing from the GDS and corner-spacing
-  violations on M2 to M7. The routed layout before the ECO passed all
-  three. flow/eco.tcl now writes the database before extraction; the
-  stage has not run again since (about 2 h 30 min).
+- Setup at SS in the functional mode misses by 65.8 ps (521 endpoints,
+  7.25 ns). The worst paths start at a slot's request register, cross the
+  strip to the arbiters and run along the slot chain into the AXI
+  read-address skid buffer and port registers, or from a slot's fill
+  request into the first-level cache's `new_way` registers. The skew stage
+  leaves every clock leaf that clocks a port register alone, to keep port
+  registers in the port window. Three repairs have missed it:
+  at global-route parasitics in the route stages (-117.3 ps), on placement
+  estimates in the first ECO run (-116.6 ps), and on estimates at 1.10
+  times the platform's wire RC with a 10 ps margin in the second (-65.8
+  ps). The repair reached -2.0 ps on its estimates and not its margin. The
+  next step is at the cause: a register stage in the request and completion
+  chains, or slot requests that reach the arbiters from the near end.
+- Slew: 22 pins over 320 ps at SS (worst 417.1 ps at an output buffer's
+  input) and 7 at TT and FF, the scan enables of the `u_entry_fill` clock
+  gates (worst 351 ps). A uniform wire RC scale finds about half the slew
+  pins that extraction finds (runs/r23_eco_calibration.rst).
 - Incremental rerouting of only the changed nets did not work (2.16
   million violations in its first iteration), so the ECO routes the whole
   block again, about two hours.
