@@ -106,24 +106,25 @@ Closed so far:
   four-state reset simulation on RTL and netlists, scan shift through every
   chain. On the final layout of r23 after the second ECO run all pass
   (`make check-final`: library on six netlists, four-state on the final
-  netlist, shift through all eight chains in 340 s, floorplan 25 of 25). Each has been seen to fail on a bad input
-  (runs/own_checks_bad_inputs.rst).
+  netlist, shift through all eight chains in 340 s, floorplan 25 of 25).
+  Each has been seen to fail on a bad input (runs/own_checks_bad_inputs.rst).
 
 Open:
 
 - Setup at SS in the functional mode misses by 65.8 ps (521 endpoints,
-  7.25 ns). The worst paths start at a slot's request register, cross the
-  strip to the arbiters and run along the slot chain into the AXI
-  read-address skid buffer and port registers, or from a slot's fill
-  request into the first-level cache's `new_way` registers. The skew stage
-  leaves every clock leaf that clocks a port register alone, to keep port
-  registers in the port window. Three repairs have missed it:
-  at global-route parasitics in the route stages (-117.3 ps), on placement
+  7.25 ns). 268 endpoints take a slot's request across the strip and along
+  the slot chain into the AXI registers, the AXI master's ID tables and
+  skid buffers, and the paging caches' `queued_key` and `new_way`. 240
+  take `context_result_valid` from one register into all twelve slots. The
+  skew stage leaves every clock leaf that clocks a port register alone, to
+  keep port registers in the port window. Three repairs have missed it: at
+  global-route parasitics in the route stages (-117.3 ps), on placement
   estimates in the first ECO run (-116.6 ps), and on estimates at 1.10
   times the platform's wire RC with a 10 ps margin in the second (-65.8
-  ps). The repair reached -2.0 ps on its estimates and not its margin. The
-  next step is at the cause: a register stage in the request and completion
-  chains, or slot requests that reach the arbiters from the near end.
+  ps). That repair reached -2.0 ps on its estimates and not its margin.
+  The next step is at the cause: a register stage in the request chains
+  (a read that has left its slot must never be dropped there), and a copy
+  of the result-valid register for each group of slots.
 - Slew: 22 pins over 320 ps at SS (worst 417.1 ps at an output buffer's
   input) and 7 at TT and FF, the scan enables of the `u_entry_fill` clock
   gates (worst 351 ps). A uniform wire RC scale finds about half the slew
