@@ -160,3 +160,18 @@ Both are wire along the strip. The first needs the requests to leave the
 slot column earlier or to be registered on their way (the review's DR-15
 applies to any stage on the read path), and the second a copy of the
 result-valid register for each group of slots.
+
+Probe of a third round
+----------------------
+
+A scratch session loaded the final database of the second run with the
+views' SPEF (which read setup -58.0 ps and hold +7.3 ps, as the stage's own
+extraction did) and ran the stage's repair commands on it in memory, with
+no legalization or routing. Design repair put 157 buffers on 94 nets and
+left 7 slew pins, the scan enables of the ``u_entry_fill`` and
+``u_pasid_cache`` clock gates among them, which it did not touch; why was
+not read. Setup repair resized 344 cells and added 23 buffers and reached
++0.9 ps on its estimates, again short of the 10 ps margin. Both the first
+and the second run lost part of such a gain when the block was routed
+again (109 ps and 56 ps), so a third round would have to be routed and
+signed off before it counts. It has not been run through routing.
