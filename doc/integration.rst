@@ -19,11 +19,11 @@ The SoC connects it as follows:
   ports on the north edge;
 - VDD and VSS on the M8 and M9 mesh over the whole block.
 
-The block is not signed off (see Open items). The views and the figures in
-these notes come from the final database of run r23, after its skew stage
-and the second run of its ECO stage. It routes with no detailed-route
-violation and passes sign-off's DRC and LVS, but misses setup at SS by
-65.8 ps and the slew limit on 22 pins. The views show what the SoC
+The block is not signed off (see Open items). Release 1.0 is the final
+database of run r23, after its skew stage and the second run of its ECO
+stage, and the views and the figures in these notes come from it. It
+routes with no detailed-route violation and passes sign-off's DRC and LVS,
+but misses setup at SS by 65.8 ps and the slew limit on 22 pins. The views show what the SoC
 receives and how it is checked, and every figure taken from them will be
 replaced when the views are built from a signed-off database.
 

@@ -130,8 +130,20 @@ that missed:
            to u_axi_master.u_ar_buffer.skid_data[52]$_DFFE_PP_/D; 521 of 24767 endpoints miss, by 7.245 ns in all
 
 The scan mode repeats the three slew items. DRC (on 80 of 400 windows),
-LVS, routing, hold at every corner in both modes, clocks, IR drop (VDD
-2.26%, VSS 2.10%) and every other check that had ended passed.
+LVS, routing, hold at every corner in both modes (worst +3.4 ps), clocks,
+IR drop (VDD 2.26%, VSS 2.10%), the goals and every other check passed.
+The final netlist against the RTL took 1 h 43 min and passed, with 27 of
+37,376 compare points resting on 20,000 random cycles rather than a proof.
+The run ended with:
+
+.. code-block:: text
+
+   SIGNOFF OPEN iommu (not signed off): 26 passed; open: slack, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and the own checks that follow it under ``make signoff`` passed
+(``check-final: PASS``, shift simulation 400 s). The run wrote its figures
+to runs/signoff.csv.
 
 The 521 failing endpoints fall into two main families (from the run's SS
 timing table, grouped by register name):

@@ -2,17 +2,18 @@ name,figure,value
 iommu,bench_large_page_interval_cycles,5.15
 iommu,bench_translation_interval_cycles,5.1
 iommu,bench_walk_slots,12
-iommu,cell_area_um2,11625.1
+iommu,cell_area_um2,11631.4
 iommu,core_area_um2,36542.1
 iommu,die_area_um2,38212.4
-iommu,excepted_endpoints,598
-iommu,exceptions,10
-iommu,hold_slack_ns,-0.3232
+iommu,die_aspect,4
+iommu,excepted_endpoints,875
+iommu,exceptions,12
+iommu,hold_slack_ns,0.003381
 iommu,max_delays_ns,1.176
 iommu,period_ns,1.176
-iommu,power_mw,56.6968
-iommu,setup_slack_ns,-0.618241
+iommu,power_mw,55.5875
+iommu,setup_slack_ns,-0.065815
 iommu,slot_cycles_per_translation,61.2
-iommu,synth_cells,84233
-iommu,timed_endpoints,49932
-iommu,wire_length_um,1.4409e+06
+iommu,synth_cells,82709
+iommu,timed_endpoints,50840
+iommu,wire_length_um,1.11765e+06

@@ -19,12 +19,12 @@ placed picture of r22 is runs/r22_placed.png, and the routed picture of the
 first pass (r19) is runs/routed.png.
 
 The design is **not signed off**. The whole `make signoff` ran from a clean
-checkout (commit 20b77a6) on the final layout of run r23 (RTL 9d99846).
-Its last check, the final netlist against the RTL, was still running more
-than an hour after the others had ended when this was written, so the run
-has no verdict line yet. The walk slots select their outputs along
-chains through the slot column, and the layout routes at the platform's
-reserve. A skew stage puts 207 clock buffers on 146 late capture leaves,
+checkout (commit 20b77a6) on the final layout of run r23 (RTL 9d99846)
+and ended with `SIGNOFF OPEN`: 26 checks passed, slack and electrical are
+open, and the own checks passed (runs/r23_eco_calibration.rst, section
+Whole sign-off run; figures in runs/signoff.csv). The walk slots select
+their outputs along chains through the slot column, and the layout routes
+at the platform's reserve. A skew stage puts 207 clock buffers on 146 late capture leaves,
 and an ECO stage repairs on placement estimates at 1.10 times the
 platform's wire RC (fitted on the routed layout) and routes the whole block
 again, with no detailed-route violation after nine iterations. Setup at SS
@@ -47,6 +47,7 @@ signoff/pending with their figures and causes.
 | Removed cells in any netlist | 0 | 0 (synthesis, placed, tree, global route, ECO, final, hand-off) | run r23 |
 | SLVT share | at most 25% | 3.2% placed, 4.9% after the tree, 5.0% at global route, 5.2% after the ECO | run r23 |
 | Utilization at start | 53% | 52.21% of the frozen 95.58 x 382.32 um core, 4:1 | floorplan check, run r23 |
+| Frozen outline and the other locked goals | die 38,200 to 38,225 um2, height over width 3.99 to 4.01 | 38,212 um2 and 4.00; `goals` 5 of 5 | whole `make signoff` on r23 after the second ECO run |
 | Nets across the slot region, every 20 um | at most half the free vertical tracks | 49.9% at 160 um on the placed database (50.3% in r22, 82% in r20) | `make check-cuts`, run r23 |
 | Placed setup WNS at SS, func, ideal clocks | -59 ps or better | -194.2 ps, TNS -67.6 ns (r22 -164.6 ps) | run r23 |
 | Setup and hold after the tree, placement parasitics | -59 ps or better, 0 | setup -201.0 ps (TNS -46.5 ns), hold +8.0 ps (r22 -118.9 ps) | run r23 |
@@ -57,18 +58,39 @@ signoff/pending with their figures and causes.
 | Detailed route | no violation | route stage: 0 after ten iterations (2 h 8 min); second ECO run's reroute: 0 after nine (52,646, 12,896, 11,243, 647, 70, 27, 21, 21, 0; 1 h 47 min at 12 threads, 38.2 GB) | run r23 |
 | Setup and hold on extracted parasitics, SS | 0 | routed: setup -114.9 ps (TNS -30.3 ns), hold +0.02 ps, 855 slew or capacitance pins; first ECO run: -109.0 ps (TNS -19.8 ns), hold -0.90 ps, 224 slew pins; second ECO run: -58.0 ps (TNS -8.57 ns), hold +7.31 ps, 22 slew pins | run r23, route and ECO stage reports |
 | Setup, all modes and corners | 0 | -65.8 ps at SS in the functional mode (521 of 24,767 endpoints, 7.25 ns in all; worst from a slot's read request along the slot chain into the AXI read-address skid buffer); TT, the scan mode and port outputs pass (first ECO run -116.6 ps, 780 endpoints, 21.92 ns; before the ECO -117.3 ps) | whole `make signoff` on r23 after the second ECO run |
-| Hold, all modes and corners | 0 | passes at SS, TT and FF in both modes, pulse width passes (first ECO run: -2.7 ps at FF on one scan-shift endpoint) | whole `make signoff` on r23 after the second ECO run |
+| Hold, all modes and corners | 0 | passes at SS, TT and FF in both modes (worst +3.4 ps), pulse width passes (first ECO run: -2.7 ps at FF on one scan-shift endpoint) | whole `make signoff` on r23 after the second ECO run |
 | Slew and capacitance | Liberty and SDC | 22 pins over 320 ps at SS (worst 417.1 ps, an output buffer's input), 7 at TT and 7 at FF (worst 351 ps, scan enables of the `u_entry_fill` clock gates); capacitance passes (first ECO run 221, 10 and 10; before the ECO 855, 19 and 6) | whole `make signoff` on r23 after the second ECO run |
 | Clock slew at registers, TT | 60 ps | passes | whole `make signoff` on r23 after the second ECO run |
 | Port register clock skew | 5% of the period | passes at every corner | whole `make signoff` on r23 after the second ECO run |
 | Static IR drop | at most 2.5% per rail | VDD 2.26% (14.2 mV), VSS 2.10% (13.2 mV) | whole `make signoff` on r23 after the second ECO run |
 | DRC, LVS, routing | no error class beyond a stock block's | DRC and LVS pass (DRC on 80 of 400 windows; 50,517 markers in 16 rules that stock blocks break too); routing passes (first ECO run: all three failed, its database had lost the router's patch shapes) | whole `make signoff` on r23 after the second ECO run |
 | Equivalence, final to synthesized netlist | proved | passed | whole `make signoff` on r23 after the second ECO run |
-| Final netlist against the RTL | proved | still running when this table was committed (its ABC proof step ended 23 minutes into the run, and the check ran on for over an hour after it) | whole `make signoff` on r23 after the second ECO run |
+| Final netlist against the RTL | proved | passed, 7 of 7 items, in 1 h 43 min; not a full proof: 27 of 37,376 compare points rest on 20,000 random cycles (completion-queue skid data and second-level cache `new_way` bits) | whole `make signoff` on r23 after the second ECO run |
 
 Every run is in runs/runs.csv, with a record for each run that decided
-something. The whole sign-off run of r19 is in runs/r19_signoff.rst and its
-figures in runs/signoff.csv.
+something. The whole sign-off run of r23 after the second ECO run is in
+runs/r23_eco_calibration.rst and its figures in runs/signoff.csv; that of
+r19 is in runs/r19_signoff.rst.
+
+## Release 1.0
+
+Release 1.0 is the final layout of run r23, after its skew stage and the
+second run of its ECO stage, as built from commit 20b77a6 (RTL 9d99846).
+Its figures are those of the whole `make signoff` from a clean checkout of
+that commit (runs/signoff.csv and the table above). **It is not signed
+off.** Setup at SS in the functional mode misses by 65.8 ps, and 22 pins
+miss the slew limit at SS (7 at TT and FF). Three different repairs have
+missed each, and both stand in signoff/pending with their figures and
+causes (see Open). `signoff run --release` was not run, because it allows
+nothing open.
+
+The release contains the RTL and its testbench, the constraints of the
+functional and scan modes, the flow and the library set-up script, and the
+hand-off views that `make views` builds from the final database: GDS with
+fill, LEF abstract, Liberty at SS, TT and FF, the netlist with and without
+supply pins, SPEF and the SDC of each mode. The views are built, not
+committed, and `make check-views` passed on them. doc/integration.rst
+describes the views and how the block connects.
 
 ## RTL freeze
 
@@ -132,7 +154,7 @@ Open:
 - Incremental rerouting of only the changed nets did not work (2.16
   million violations in its first iteration), so the ECO routes the whole
   block again, about two hours.
-- The whole sign-off does not pass, so release 1.0 is not marked.
+- Release 1.0 went out from this layout without sign-off (see Release 1.0).
 - The clock tree's insertion delay is 502 ps on average at SS, against the
   aim of about 350 ps.
 - The hand-off views are built and checked from the final database of r23
