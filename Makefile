@@ -22,7 +22,7 @@ FLOW     := flow/settings.tcl flow/load.tcl flow/func.sdc
 LOGS     := $(OUT)/logs
 
 .DELETE_ON_ERROR:
-.PHONY: setup synth floorplan pdn scan place placed cts groute route skew eco final gds views signoff test early check-library check-floorplan check-clock check-xprop check-scan check-cuts check-units check-final check-views images model FORCE
+.PHONY: setup synth floorplan pdn scan place placed cts groute route skew eco final gds views signoff test early check-library check-floorplan check-clock check-clock-final check-xprop check-scan check-cuts check-units check-final check-views images model FORCE
 
 setup: $(LIBRARY)/cells.txt
 synth: $(OUT)/1_synth.v
@@ -174,6 +174,11 @@ check-cuts: $(OUT)/6_placed.odb
 check-clock: $(OUT)/7_cts.odb
 	$(PLACE_OPENROAD) scripts/report_clock_tree.tcl > $(LOGS)/report_clock_tree.log 2>&1 || (grep "^report_clock_tree" $(LOGS)/report_clock_tree.log; exit 1)
 	@grep "^report_clock_tree" $(LOGS)/report_clock_tree.log
+
+# The same report on the final database with its extracted parasitics.
+check-clock-final: $(VIEWS)/$(DESIGN).spef
+	CLOCK_DB=$(OUT)/10_final.odb SPEF=$(VIEWS)/$(DESIGN).spef $(PLACE_OPENROAD) scripts/report_clock_tree.tcl > $(LOGS)/report_clock_final.log 2>&1 || (grep "^report_clock_tree" $(LOGS)/report_clock_final.log; exit 1)
+	@grep "^report_clock_tree" $(LOGS)/report_clock_final.log
 
 check-xprop: $(OUT)/1_synth.v
 	bash scripts/check_xprop.sh $(OUT)/1_synth.v

@@ -40,8 +40,17 @@ set ::clock_tree_built 1
 read_constraints $sdc_file
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
+set parasitics "placement estimates"
+
+# EXTRACTED PARASITICS
+# The slots' gated clock nets keep their estimates: their names do not match
+# when a SPEF written by OpenROAD is read back (STA-1650).
+if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+    set parasitics "extracted parasitics from $::env(SPEF)"
+}
 set block [ord::get_db_block]
-line load "$database, [llength [$block getInsts]] instances, SS"
+line load "$database, [llength [$block getInsts]] instances, SS, $parasitics"
 
 # CLOCK NETWORK
 # Every pin from each clock port through buffers, inverters and clock gates

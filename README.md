@@ -51,7 +51,7 @@ signoff/pending with their figures and causes.
 | Nets across the slot region, every 20 um | at most half the free vertical tracks | 49.9% at 160 um on the placed database (50.3% in r22, 82% in r20) | `make check-cuts`, run r23 |
 | Placed setup WNS at SS, func, ideal clocks | -59 ps or better | -194.2 ps, TNS -67.6 ns (r22 -164.6 ps) | run r23 |
 | Setup and hold after the tree, placement parasitics | -59 ps or better, 0 | setup -201.0 ps (TNS -46.5 ns), hold +8.0 ps (r22 -118.9 ps) | run r23 |
-| Clock tree at SS | about 350 ps insertion, 60 ps skew, 90 ps slew | 459 to 530 ps (mean 502), 52.9 ps worst register skew, 84.6 ps worst tree pin slew | `make check-clock`, run r23 |
+| Clock tree at SS | about 350 ps insertion, 60 ps skew, 90 ps slew | after the tree: 459 to 530 ps (mean 502), 52.9 ps worst register skew, 84.6 ps worst tree pin slew (`make check-clock`); final database with its extracted parasitics: 457 to 563 ps (mean 511), 80.8 ps worst register skew with 13 of 21,413 register pairs over 60 ps, port registers within 53.6 ps of the mean, clock-gate enables +33.7 ps, 82.8 ps worst tree pin slew (`make check-clock-final`) | run r23 |
 | Global route overflow | 0 at the platform's reserve | 7 tracks (5 in r22, 16,647 in r19) | run r23 |
 | Setup and hold at global route parasitics, after repair | 0 | setup -47.2 ps (TNS -0.47 ns), hold +6.5 ps (r22 -34.9 ps, TNS -6.0 ns) | run r23 |
 | Slew after the global route repair, SS | 320 ps | 124 pins over, worst 389 ps | run r23 |
@@ -204,7 +204,7 @@ Open:
 | `make signoff` | Every stage to GDS, the whole `signoff run`, then the own checks on the final layout (`SIGNOFF_FLAGS=--record` records its figures) |
 | `make check-floorplan check-library` | Floorplan, scan and library targets |
 | `make check-xprop check-scan check-units` | Four-state reset check, scan shift, unit checks |
-| `make check-cuts check-clock` | Nets across the slot region, and the clock tree report |
+| `make check-cuts check-clock check-clock-final` | Nets across the slot region, and the clock tree report on the tree database and on the final database |
 | `make views check-views` | Hand-off views from the final database, and their check |
 | `make model` | Protocol models in rumur (outside CI, about 5 minutes) |
 
