@@ -155,8 +155,9 @@ Open:
   million violations in its first iteration), so the ECO routes the whole
   block again, about two hours.
 - Release 1.0 went out from this layout without sign-off (see Release 1.0).
-- The clock tree's insertion delay is 502 ps on average at SS, against the
-  aim of about 350 ps.
+- The clock tree's insertion delay is 511 ps on average at SS on the final
+  database (502 ps after the tree), against the aim of about 350 ps, and 13
+  register pairs are more than 60 ps apart.
 - The hand-off views are built and checked from the final database of r23
   (`make views`, `make check-views`: every item passed); doc/integration.rst
   gives their figures.
