@@ -657,7 +657,12 @@ about 1.5 times those at TT on this kit. The constraints set no clock-path
 slew limit. ``scripts/report_clock_tree.tcl`` reports the insertion delay,
 the skew between registers on timed paths, the port registers' offsets from
 the mean arrival, the slack at the clock gate enables and the slew at every
-tree pin, all at SS on the tree database.
+tree pin, all at SS on the tree database, and ``make check-clock-final``
+runs it on the final database with its extracted parasitics. On r23 the
+tree reached 459 to 530 ps of insertion delay (mean 502 ps) after the tree
+stage and 457 to 563 ps (mean 511 ps) on the final database, against the
+aim of about 350 ps. The trunk from the north edge to the middle of the
+strip alone takes about 220 ps.
 
 The constraints are read again once the tree is built, so that the port
 budgets count from the mean clock arrival at the registers. Setup is then
