@@ -202,7 +202,9 @@ checked against the plan, and the plan was fixed where it held.
      - Cut report at placement (``make check-cuts``): 47.8% at the worst
        cut at global placement and 50.3% after repair in run r22, against
        82% in r20. Global route of r22: 5 tracks of overflow at the
-       platform's reserve. Detailed route not yet run
+       platform's reserve. Detailed route of r23 with no violation (route
+       stage after ten iterations, second ECO run after nine), and
+       sign-off's routing, DRC and LVS pass on it
    * - DR-13
      - A compact slot table with one shared engine needs five engine events
        for a common nested translation, so the interval is at least 5
@@ -236,14 +238,17 @@ checked against the plan, and the plan was fixed where it held.
      - The tree is built at SS to about 90 ps on every tree pin, the trunk
        included. Sign-off's 60 ps at TT at register pins stands
      - Own clock report (``make check-clock``, record r21: 65.2 ps worst of
-       14,148 tree pins at SS); sign-off ``clocks`` on the routed layout
+       14,148 tree pins at SS; ``make check-clock-final`` on the final r23
+       database: 82.8 ps worst of 13,941 tree pins at SS); sign-off
+       ``clocks`` 16 of 16 on r23 after the second ECO run
    * - DR-17
      - Port registers late in the window leave little time on output paths
      - medium
      - Output port registers on the early side of the 58.8 ps window and
        input registers on the late side
-     - Own clock report (record r21); sign-off port skew and output setup on
-       the routed layout
+     - Own clock report (record r21; on the final r23 database every port
+       register within 53.6 ps of the mean); sign-off port skew and output
+       setup pass on r23 after the second ECO run
    * - DR-18
      - Slots placed out of index order carry every chain across the cut
        between them three times, about 3,200 nets at one cut
