@@ -19,6 +19,7 @@
     "rtl/register_file.sv",
     "rtl/request_intake.sv",
     "rtl/round_robin_arbiter.sv",
+    "rtl/slot_arbiter.sv",
     "rtl/sram_128x64.sv",
     "rtl/sram_256x128.sv",
     "rtl/sram_256x64.sv",

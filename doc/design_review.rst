@@ -265,7 +265,8 @@ checked against the plan, and the plan was fixed where it held.
      - medium
      - The select is decoded once from the beat that the fill path takes
        and runs to the slots without the mid-height register
-     - RTL (``entry_fill`` decodes the beat's slot); bench ``sets``
+     - RTL (the read buffer decodes the beat's slot as the beat enters it);
+       bench ``sets``
        (context and PASID-entry beats of a north and a south slot back to
        back and one or two cycles apart, in both orders)
    * - DR-20
@@ -273,20 +274,21 @@ checked against the plan, and the plan was fixed where it held.
      - medium
      - A stage, if one is needed, only on the paging-cache ports (two
        cycles), after moving their arbiters to mid-height
-     - Plan rule; no stage was added
+     - Plan rule. The stage went in on the four paging-cache ports and the
+       restart lookup port (DR-27): bench ``workload`` 5.24 x 12 = 62.9
    * - DR-21
      - A register part-way along a chain ORs the registered slot with the
        next chosen slot
      - medium
      - A stage registers the arbiter's choice, never the bus part-way
-     - Plan rule; no stage was added
+     - RTL (``slot_arbiter`` registers the one-hot choice)
    * - DR-22
      - A stage can drop an AR, let a held lookup through, or release a slot
        whose completion it holds
      - medium
      - Stage rules written into the plan's Slot outputs section
-     - bench ``invalidate`` sweeps of DR-14 and DR-15 on the RTL without a
-       stage
+     - bench ``invalidate`` sweeps of DR-14 and DR-15, and ``choice_stage``
+       on the RTL with the stage
    * - DR-23
      - The first cut table counted registered broadcasts twice and left out
        about 600 nets (page request writer, register fields, returns below
@@ -305,3 +307,121 @@ checked against the plan, and the plan was fixed where it held.
      - low
      - Sections updated, chain path added to the paths timed first
      - Placed timing of the full run
+
+Review of the arbiters and the choice stage
+-------------------------------------------
+
+The whole sign-off run of r23 missed setup at SS on the slot chains and on
+the lookup result bus, and the plan moved the slot arbiters to mid-height,
+registered the choice of the paging-cache and restart lookup ports, and
+took the result bus and the read path's lookups off the long wires (plan,
+sections Arbiters and choice stage, and Result and read paths). One reading
+of the changed section against the requirements, with cycle-by-cycle cases
+(stale marks around the stage, restarts, both resets in mid-traffic, scan,
+the earliest R beat, throughput), gave DR-26 to DR-37. DR-26 to DR-28 were
+shown as faults of the text. The RTL already kept the rule that each gap
+asked for, except where the row says otherwise, and the plan now states it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-26
+     - A result register that takes a held beat only from the held flops
+       delivers a context or PASID miss one cycle later than the mux did
+     - medium
+     - The register takes the beat from the read buffer when the beat is
+       taken in the cycle before its delivery (it did so in the RTL), and
+       the plan says a miss is delivered in the same cycle as before
+     - bench ``workload`` and ``large_pages`` with the choice direct and
+       the result register in: 5.10 and 5.15, as before the change
+   * - DR-27
+     - The plan said both that every cycle count stays and that a probe
+       waits one cycle more, so a testbench could expect either
+     - low
+     - One statement: a request waits at least one cycle on the four
+       paging-cache ports and the restart lookup port, none on AR, AW and W
+       and the completion port
+     - Plan text; bench ``workload`` and ``large_pages`` with the stage
+       (5.24 and 5.30)
+   * - DR-28
+     - Two fills of one set back to back: the second captures the set's
+       valid flags before the first sets its own, and both take one way
+     - low
+     - Not a fault of the RTL: each cache has one fill read-modify-write at
+       a time, and the next fill is loaded only after the previous one has
+       written its tag and valid flag. The plan now says so
+     - bench ``fill_sets``
+   * - DR-29
+     - A stale slot's killed read returns after the slot has pushed a new
+       read under the same ID, and is looked up as the new one
+     - high
+     - A stale slot drains its outstanding read before it asks for a
+       lookup again, so an ID table entry is never rewritten under a beat
+       in flight
+     - bench ``invalidate`` (descriptor swept over every cycle of a read's
+       way to the AR handshake) and ``choice_stage``
+   * - DR-30
+     - A choice flop on a gated clock, or without reset, can be taken in
+       the first cycles after a core reset
+     - high
+     - The choice register is on the ungated clock and is cleared by the
+       synchronous reset, and a take needs the chosen slot's request, which
+       reset clears
+     - bench ``core_reset`` (core reset in mid-traffic at random cycles)
+   * - DR-31
+     - A core reset with reads outstanding lets a late beat be looked up in
+       reused table entries
+     - medium
+     - Not a fault: the mesh stop is reset with ``rst_n`` (plan, section
+       Clocks, resets and modes), as AXI4 requires of ARESETn
+     - bench ``core_reset``
+   * - DR-32
+     - A descriptor fetch's beat looked up in the slot tables could fill a
+       cache for a slot
+     - medium
+     - A beat whose ID is not a slot's selects no slot and carries no fill
+       or PASID flag
+     - bench ``workload`` and ``fast_memory`` (descriptor fetches among
+       slot reads)
+   * - DR-33
+     - A round-robin pointer that moves on a choice starves a slot when the
+       port is ready only every other cycle
+     - low
+     - The priority moves on a take only
+     - bench ``backpressure`` and ``storm``
+   * - DR-34
+     - The reset values and the priority of the new registers were not
+       stated
+     - low
+     - Stated: the choice, the ID record's valid flag and the result valid
+       flag are reset. Lookup results and deliveries fall in cycles of
+       opposite phase
+     - bench ``core_reset``; four-state check after reset
+   * - DR-35
+     - A register-driven cache clear that does not make a fill stale, or a
+       fill that writes back the captured flags, brings cleared entries
+       back
+     - medium
+     - Every flush, a descriptor's or a register's, advances the
+       generation and makes a fill stale, and a fill sets only its own
+       way's flag
+     - Protocol models (pipeline model, FLUSH_WINS variant); bench
+       ``invalidate``
+   * - DR-36
+     - The invalidation hold acting only on the choice lets a restart
+       lookup chosen before the hold through in the broadcast cycle
+     - low
+     - The hold gates the restart's issue, after the take, as before
+     - bench ``storm`` and ``choice_stage``
+   * - DR-37
+     - The measured intervals did not say which changes and which memory
+       they used
+     - low
+     - Stated: 16-cycle memory, with and without the stage
+     - Plan text

@@ -64,7 +64,10 @@ It contains:
 - the fill read-modify-write. The tag row is read and the victim valid flop
   cleared in an even cycle (a key already present drops the fill), the entry
   is written in the next odd cycle, and the tag is written and valid set in
-  the even cycle after that.
+  the even cycle after that. A fill is taken only from the slot in the fill
+  port's choice register, which holds the slot chosen in the cycle before
+  among the slots that waited for a fill and were not taken, as the
+  registered choice of the paging-cache ports does.
 - the flush generation, kept exactly as "a flush has happened since the slot
   latched it" for every slot and for the fill in progress
 - the broadcast register and the mid-height register. The valid flops are
@@ -86,8 +89,8 @@ Sizes and run times
 
 The figures come from ``model/run.sh`` (``make model``) with rumur 2025.02.02,
 gcc ``-O2 -mcx16`` and four checker threads. The checker runs with deadlock
-detection on stuck states and proves the liveness properties below. The whole
-script, with the fault variants, took 5 minutes 3 seconds.
+detection on stuck states and proves the liveness properties below. The
+figures are those of the run with the fill port's choice register.
 
 .. list-table::
    :header-rows: 1
@@ -99,11 +102,11 @@ script, with the fault variants, took 5 minutes 3 seconds.
    * - invalidation_messages
      - no error
      - 2,929,263
-     - 62 s
+     - 65 s
    * - invalidation_pipeline
      - no error
-     - 2,812,577
-     - 149 s
+     - 3,560,307
+     - 202 s
 
 What is checked
 ---------------

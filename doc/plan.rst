@@ -238,27 +238,27 @@ into a tree that would bring the buses back.
      - Bits
      - Chain
    * - First-level probe
-     - probe arbiter of ``u_fl_cache``
+     - ``u_first_probe_arbiter``, registered
      - DID, PASID, address
      - 72
      - slot 11 to slot 0, into the north-east pair
    * - First-level fill
-     - fill arbiter of ``u_fl_cache``
+     - ``u_first_fill_arbiter``, registered
      - DID, PASID, address, level, pointer, permissions, generation
      - 123
      - slot 11 to slot 0
    * - Second-level probe
-     - probe arbiter of ``u_sl_cache``
+     - ``u_second_probe_arbiter``, registered
      - DID, address
      - 52
      - slot 0 to slot 11, into the south-east pair
    * - Second-level fill
-     - fill arbiter of ``u_sl_cache``
+     - ``u_second_fill_arbiter``, registered
      - DID, address, level, pointer, permissions, generation
      - 103
      - slot 0 to slot 11
    * - Restart lookup
-     - restart arbiter of ``u_request_intake``
+     - restart arbiter of ``u_request_intake``, registered
      - source ID, PASID
      - 36
      - two halves into the middle
@@ -287,8 +287,8 @@ The halves run from slot 0 and from slot 11 towards the middle and are ORed
 there. The chain is selected by the arbiter's choice before it is qualified
 by the destination's ready, so ready never enters the chain, and the
 destination takes the slot index from its own choice vector. The result is
-the same one-hot AND-OR selection as before, so the function and every cycle
-count stay as they were.
+the same one-hot AND-OR selection as before, so the function stays as it
+was. The cycle counts are those of the choice stage below.
 
 The slots must lie in index order along the strip, or a chain crosses a cut
 between two swapped slots three times (about 3,200 nets at such a cut, 63%
@@ -327,41 +327,90 @@ and about 5,100 after the power straps. The figure that counts is the one
 measured at placement, at a cut every 20 um through the slot region
 (``make check-cuts``).
 
-No register stage is added, so the cycle budget above stands and the
-measured interval of 5.10 cycles at 12 slots (61.2 against 64) is expected
-to stay. The longest new path is a fill from slot 11 into the north-east
-pair: the slot's request runs about 230 um to the arbiter, the choice runs
-back, and the chain runs about 195 um to slot 0 and 47 um into the pair,
-about 700 um of wire in all. At about 0.5 ps/um for a repeated wire that is
-about 350 ps, plus about 50 ps of clock to output, 120 ps of arbitration,
-40 ps of select fan-out, 12 chain stages of about 18 ps and 100 ps of key
-masking, about 880 ps, or 920 ps with the 5% derate, of the 1,141 ps left
-after uncertainty. The second-level chains are the same path mirrored. The
-middle chains have at most about 390 um of wire.
+The chains as first built added no register stage. On r23 they missed
+setup after the route at the ends of the longest ones: a slot's request ran
+to an arbiter inside the paging cache at one end of the strip, the choice
+ran back to the head of the chain at the other end, and the chain ran the
+whole column (about 1 mm of wire in one cycle). Placed with ideal clocks,
+r23 read -194.2 ps, with the paging-cache chains at -171.4 and -165.4 ps.
 
-If placement shows a chain too slow, a stage goes in under these rules:
+Arbiters and choice stage
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Only the first- and second-level probe and fill ports take a stage. A
-  common translation uses five chained steps (two probes, two reads and the
-  completion), and the measured product allows two more cycles (63.2), not
-  five (66.2). The paging caches' arbiters move to mid-height first, which
-  saves about 120 ps without a cycle.
-- The stage registers the arbiter's one-hot choice, not the bus part-way
-  along the chain. A register inside the chain would OR the registered
-  slot's fields with those of the slot chosen in the next cycle. The slot
-  holds its fields, and the destination its choice, until the request is
-  taken.
-- A stale mark kills the slot's lookups, probes and fills in the stage as
-  well as in flight, and the lookup hold acts where a lookup leaves the
-  stage. A read or write that has left the slot always goes on to AXI and
-  counts as outstanding in the slot. A slot whose completion sits in the
-  stage or a port has ended, is never marked stale, and stays in the busy
-  snapshots until its completion is taken.
+Every slot arbiter is a ``slot_arbiter``, which synthesis keeps as a module
+so that placement can hold it at mid-height of the slot column, in the two
+bands next to the middle. A choice then runs at most half the column to the
+head of its chain, and a slot's request at most half the column to its
+arbiter. The destination tells the arbiter that it can load (``ready``) and
+the arbiter returns ``take``, so a slot's grant never waits for a round
+trip to the destination.
 
-The select of the context and PASID fill chain is decoded once, from the
-beat that the fill path takes, and runs to the slots without the mid-height
-register of the R lane. A slot's own copy of the lane would be a cycle late
-in the far half, so two slots could be selected at once.
+The four paging-cache ports and the restart lookup port also register the
+choice. The arbiter chooses, among the requests that it does not take in
+this cycle, the slot for the next cycle, and the chain then starts from a
+flop beside the slot. The rules of the stage are:
+
+- The stage holds the arbiter's one-hot choice, never the bus part-way
+  along the chain. The slot holds its fields until its request is taken.
+- A request is taken only while the chosen slot still asserts it. A stale
+  mark drops the slot's probe or fill request, so a choice that points at
+  it is not taken and costs one cycle. A stale slot asks for a lookup
+  anyway, with the same key. The handshake between a slot and its
+  destination is the same as without the stage, so what is in flight after
+  a take is killed by a stale mark exactly as before.
+- Reads, writes and completions keep a direct choice. A common translation
+  uses five chained steps (two probes, two reads and the completion), and
+  the product of interval and slots allows two more cycles, not five.
+  Paging-cache fills and restart lookups are not part of a common
+  translation.
+
+A request therefore waits at least one cycle from the cycle it rises to
+its take on these five ports, and none on the AR, AW and W and completion
+ports. The round-robin priority moves on a take, never on a choice alone.
+Reset clears the choice. The restart key waits in ``u_request_intake``
+for its issue, which the invalidation hold still gates as before.
+
+With the stage and the changes below, the bench's workload (16-cycle
+memory) measured 5.24 cycles between completions at 12 slots (62.9 against
+64) and the large-page workload 5.30 (63.6). With the choice direct and the
+changes below, they measured 5.10 and 5.15, as before.
+
+Result and read paths
+~~~~~~~~~~~~~~~~~~~~~
+
+Three more paths ran the length of the strip through logic that a register
+could take off them. None of these changes adds a cycle:
+
+- The lookup result bus to the slots starts from a register in
+  ``u_entry_fill``, where it was a mux of the caches' result registers and
+  the held beat, selected by the result valid flags. The register takes a
+  lookup result from the entry macros as they are read, and a held beat in
+  the cycle before its delivery, from the read buffer when the beat is
+  taken in that cycle. Lookup results arrive in phase 0 cycles and
+  deliveries in phase 1 cycles, so the two never meet, and a miss is
+  delivered in the same cycle as before. Its valid flag is reset.
+- A beat takes its lane, its fill and PASID flags and its decoded slot from
+  the ID tables as it enters the read buffer, so the lane select and the
+  select of the context and PASID fill chain come from flops at the head
+  of the buffer. A granted read is written into the ID tables one cycle
+  after its push, from a record register, which keeps the tables' write
+  decode off the AR chain. Its beat reaches the port two cycles after the
+  push at the earliest and is looked up there. A slot has one read
+  outstanding, and a stale slot drains its read before it issues another,
+  so an entry is never rewritten under a beat in flight. A beat whose ID
+  is not a slot's (the descriptor fetch) selects no slot and carries no
+  fill or PASID flag.
+- The context and PASID caches take the valid flags of a fill's set with
+  the fill's tag read, as the paging caches already did, so the compare
+  step starts from flops. Each cache has one fill in its read-modify-write
+  at a time, and the next fill is loaded only after the previous one has
+  written its tag and valid flag. Only a flush (a descriptor's or a
+  register's) can change the flags before the compare, and a flush makes
+  the fill stale.
+
+The select of the context and PASID fill chain runs to the slots without
+the mid-height register of the R lane. A slot's own copy of the lane would
+be a cycle late in the far half, so two slots could be selected at once.
 
 The alternative, a compact slot table with shared walk engines, bounds the
 interval at 5 cycles with one engine, because a common nested translation

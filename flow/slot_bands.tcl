@@ -37,7 +37,39 @@ proc create_slot_bands {} {
     if {$slot_count == 0} {
         error "place: no walk slot cells found"
     }
-    set band_height [expr {($slot_high - $slot_low) / $slot_count}]
+
+    # ARBITERS
+    # The slot arbiters, the only kept modules besides the slots, join the
+    # two bands beside mid-height, in turn, so that a choice runs at most
+    # half the column to the head of its chain.
+    set arbiters {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^([^/]*arbiter)/} [$inst getName] - arbiter]} {
+            dict lappend arbiters $arbiter $inst
+        }
+    }
+    if {![dict size $arbiters]} {
+        error "place: no slot arbiter cells found"
+    }
+    set band [expr {$slot_count / 2 - 1}]
+    foreach arbiter [lsort [dict keys $arbiters]] {
+        dict lappend slot_cells $band {*}[dict get $arbiters $arbiter]
+        set band [expr {2 * ($slot_count / 2) - 1 - $band}]
+    }
+
+    # Each band's height follows the area of its cells.
+    set band_area {}
+    set total_area 0.0
+    dict for {index cells} $slot_cells {
+        set area 0.0
+        foreach inst $cells {
+            set master [$inst getMaster]
+            set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+        }
+        dict set band_area $index $area
+        set total_area [expr {$total_area + $area}]
+    }
+
     set column_face [$core xMin]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -48,19 +80,20 @@ proc create_slot_bands {} {
     set band_lx [expr {round($column_face + 14 * $dbu)}]
     set band_ux [expr {round([$core xMax] - 8 * $dbu)}]
     set ::slot_bands {}
-    dict for {index cells} $slot_cells {
-        set band_uy [expr {round($slot_high - $index * $band_height)}]
-        set band_ly [expr {round($slot_high - ($index + 1) * $band_height)}]
+    set top $slot_high
+    for {set index 0} {$index < $slot_count} {incr index} {
+        set bottom [expr {$top - ($slot_high - $slot_low) * [dict get $band_area $index] / $total_area}]
         set region [odb::dbRegion_create $block slot_band_$index]
         $region setRegionType INCLUSIVE
-        odb::dbBox_create $region $band_lx $band_ly $band_ux $band_uy
+        odb::dbBox_create $region $band_lx [expr {round($bottom)}] $band_ux [expr {round($top)}]
         set group [odb::dbGroup_create $region slot_band_$index]
-        foreach inst $cells {
+        foreach inst [dict get $slot_cells $index] {
             $group addInst $inst
         }
         lappend ::slot_bands $group $region
         puts [format "slot %d: band %.1f to %.1f um, %d cells" $index \
-            [expr {double($band_ly) / $dbu}] [expr {double($band_uy) / $dbu}] [llength $cells]]
+            [expr {$bottom / $dbu}] [expr {$top / $dbu}] [llength [dict get $slot_cells $index]]]
+        set top $bottom
     }
 }
 

@@ -23,6 +23,10 @@ hierarchy -check -top $design
 # cells of a flattened module without their hierarchy.
 setattr -mod -set keep_hierarchy 1 walk_slot*
 
+# The paging-cache arbiters keep theirs too, since placement holds them at
+# mid-height of the slot column by name.
+setattr -mod -set keep_hierarchy 1 slot_arbiter*
+
 # The slot's read kind has no reset. Recoded to one-hot, its flops could not
 # be matched to the RTL from an arbitrary start state, so it keeps its code.
 setattr -set fsm_encoding {"none"} walk_slot*/w:read_kind

@@ -1,4 +1,4 @@
--- Cycle-level model of the walk slots, one cache's fill pipeline and the invalidation broadcast.
+-- Cycle-level model of the walk slots, one cache's fill pipeline with its choice register and the invalidation broadcast.
 
 const
   SLOT_COUNT: 2;                 -- slot 0 is near the engine, slot 1 beyond the mid-height register
@@ -86,6 +86,8 @@ var
   slot: array[slot_index] of slot_t;
   way: array[way_index] of way_t;
   fill: fill_t;
+  fill_chosen: boolean;          -- choice register of the fill port
+  fill_choice: slot_index;
   launch_stage: broadcast_t;     -- broadcast register, seen by the near slot
   mid_stage: broadcast_t;        -- mid-height register, seen by the far slot
   engine: broadcast_t;           -- descriptor fetched and waiting to launch
@@ -380,6 +382,8 @@ ruleset kind: change_kind_t; supported: boolean do
     undefine fill.old;
     undefine fill.behind;
     undefine fill.way;
+    fill_chosen := false;
+    undefine fill_choice;
     launch_stage.valid := false;
     undefine launch_stage.kind;
     undefine launch_stage.covers;
@@ -425,7 +429,15 @@ var
   new_slot: slot_index;
   was_stale: boolean;
   pipeline_busy: boolean;
+  fill_request: slot_mask_t;
+  fill_taken: slot_mask_t;
 begin
+  -- Fill requests as the slots present them in this cycle
+  for s: slot_index do
+    fill_request[s] := slot[s].state = FillWait;
+    fill_taken[s] := false;
+  end;
+
   -- BROADCAST COMPARE
   match[0] := launch_stage.valid & matches(0, launch_stage.kind);
   match[1] := mid_stage.valid & matches(1, mid_stage.kind);
@@ -562,15 +574,17 @@ begin
 
   -- FILL PIPELINE
   -- Tag read and victim valid clear in even cycles, entry write in odd cycles,
-  -- tag write and valid set in the next even cycle.
+  -- tag write and valid set in the next even cycle. Only the slot in the
+  -- choice register can be taken.
   set_valid := false;
   switch fill.stage
   case FillIdle:
     fill_granted := false;
-    if !odd then
+    if !odd & fill_chosen then
       for s: slot_index do
-        if !fill_granted & slot[s].state = FillWait & !match[s] then
+        if !fill_granted & fill_choice = s & slot[s].state = FillWait & !match[s] then
           fill_granted := true;
+          fill_taken[s] := true;
           slot[s].state := LeafRead;
           if exists w: way_index do way[w].valid & way[w].tag.key = slot_key(s) end then
             -- key already present, second fill dropped
@@ -620,6 +634,18 @@ begin
     undefine fill.old;
     undefine fill.behind;
     undefine fill.way;
+  end;
+
+  -- FILL CHOICE
+  -- The choice for the next cycle, among this cycle's requests that were
+  -- not taken.
+  fill_chosen := false;
+  undefine fill_choice;
+  for s: slot_index do
+    if !fill_chosen & fill_request[s] & !fill_taken[s] then
+      fill_chosen := true;
+      fill_choice := s;
+    end;
   end;
 
   -- FLUSH AT THE FAR SLOT

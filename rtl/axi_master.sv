@@ -36,6 +36,7 @@ module axi_master
     output read_lane_t                           read_lane,
     output logic                                 beat_valid,
     output logic [SLOT_BITS-1:0]                 beat_slot,
+    output logic [WALK_SLOTS-1:0]                beat_choice,
     output logic                                 beat_pasid,
     output logic [191:0]                         beat_data,
     output logic [1:0]                           beat_response,
@@ -89,20 +90,18 @@ module axi_master
     logic                  fill_of_id [WALK_SLOTS];
     logic                  pasid_of_id [WALK_SLOTS];
 
-    round_robin_arbiter #(
-        .WIDTH (WALK_SLOTS)
-    ) u_read_arbiter (
+    slot_arbiter u_read_arbiter (
         .clk     (clk),
         .reset   (reset),
         .request (read_request),
-        .advance (slot_read_push),
-        .grant   (read_choice)
+        .ready   (ar_can_push & ~fetch_request),
+        .choice  (read_choice),
+        .take    (slot_read_push)
     );
 
+    assign read_grant = slot_read_push ? read_choice : '0;
     assign read_slot = slot_index(read_choice);
     assign fetch_grant = fetch_request & ar_can_push;
-    assign slot_read_push = (|read_request) & ar_can_push & ~fetch_request;
-    assign read_grant = slot_read_push ? read_choice : '0;
     assign ar_push = fetch_grant | slot_read_push;
 
     always_comb begin
@@ -113,11 +112,37 @@ module axi_master
         end
     end
 
+    // ID RECORD
+    // A granted read's lane and flags go into the ID tables one cycle after
+    // the push, which keeps the tables' write decode off the slot chain.
+    // Its beat reaches the port two cycles after the push at the earliest,
+    // and is looked up there.
+    logic                 record_valid;
+    logic [SLOT_BITS-1:0] record_slot;
+    logic [1:0]           record_lane;
+    logic                 record_fill;
+    logic                 record_pasid;
+
     always_ff @(posedge clk) begin
-        if (slot_read_push) begin
-            lane_of_id[read_slot] <= read_access.address[4:3];
-            fill_of_id[read_slot] <= read_access.fill;
-            pasid_of_id[read_slot] <= read_access.pasid;
+        if (reset) begin
+            record_valid <= 1'b0;
+        end else begin
+            record_valid <= slot_read_push;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        record_slot <= read_slot;
+        record_lane <= read_access.address[4:3];
+        record_fill <= read_access.fill;
+        record_pasid <= read_access.pasid;
+    end
+
+    always_ff @(posedge clk) begin
+        if (record_valid) begin
+            lane_of_id[record_slot] <= record_lane;
+            fill_of_id[record_slot] <= record_fill;
+            pasid_of_id[record_slot] <= record_pasid;
         end
     end
 
@@ -137,7 +162,7 @@ module axi_master
 
     // R BUFFER AND DISPATCH
     logic                 head_valid;
-    logic [262:0]         head_data;
+    logic [278:0]         head_data;
     logic [4:0]           head_id;
     logic [1:0]           head_response;
     logic [255:0]         head_beat;
@@ -146,30 +171,54 @@ module axi_master
     logic                 head_to_fill;
     logic                 head_pop;
     logic [63:0]          head_lane;
+    logic [1:0]           head_lane_select;
+    logic [WALK_SLOTS-1:0] head_choice;
+    logic                 head_fill;
+    logic                 head_pasid;
+
+    // ARRIVAL LOOKUP
+    // A beat takes its lane, its flags and its decoded slot as it enters the
+    // buffer, so the lane select and the entry chain select at the head come
+    // from flops.
+    logic                  arrival_is_slot;
+    logic [WALK_SLOTS-1:0] arrival_choice;
+    logic [1:0]            arrival_lane;
+    logic                  arrival_fill;
+    logic                  arrival_pasid;
+
+    assign arrival_is_slot = (axi_rid < 5'(WALK_SLOTS));
+    assign arrival_lane = arrival_is_slot ? lane_of_id[axi_rid[SLOT_BITS-1:0]] : 2'd0;
+    assign arrival_fill = arrival_is_slot & fill_of_id[axi_rid[SLOT_BITS-1:0]];
+    assign arrival_pasid = arrival_is_slot & pasid_of_id[axi_rid[SLOT_BITS-1:0]];
+    assign arrival_choice = WALK_SLOTS'(1) << axi_rid[SLOT_BITS-1:0];
 
     input_buffer #(
-        .WIDTH (263)
+        .WIDTH (279)
     ) u_read_buffer (
         .clk        (clk),
         .reset      (reset),
         .in_valid   (axi_rvalid),
-        .in_data    ({axi_rid, axi_rresp, axi_rdata}),
+        .in_data    ({arrival_choice, arrival_lane, arrival_fill, arrival_pasid, axi_rid, axi_rresp, axi_rdata}),
         .ready      (axi_rready),
         .head_valid (head_valid),
         .head_data  (head_data),
         .pop        (head_pop)
     );
 
+    assign head_choice = head_data[278:267];
+    assign head_lane_select = head_data[266:265];
+    assign head_fill = head_data[264];
+    assign head_pasid = head_data[263];
     assign head_id = head_data[262:258];
     assign head_response = head_data[257:256];
     assign head_beat = head_data[255:0];
     assign head_is_slot = (head_id < 5'(WALK_SLOTS));
     assign head_slot = head_id[SLOT_BITS-1:0];
-    assign head_to_fill = head_is_slot & fill_of_id[head_slot];
+    assign head_to_fill = head_fill;
     assign head_pop = head_valid & (~head_to_fill | beat_take);
 
     always_comb begin
-        case (lane_of_id[head_slot])
+        case (head_lane_select)
             2'd0: head_lane = head_beat[63:0];
             2'd1: head_lane = head_beat[127:64];
             2'd2: head_lane = head_beat[191:128];
@@ -179,7 +228,8 @@ module axi_master
 
     assign beat_valid = head_valid & head_to_fill;
     assign beat_slot = head_slot;
-    assign beat_pasid = pasid_of_id[head_slot];
+    assign beat_choice = head_choice;
+    assign beat_pasid = head_pasid;
     assign beat_data = head_beat[191:0];
     assign beat_response = head_response;
 
@@ -224,23 +274,22 @@ module axi_master
     logic [287:0]          w_push_data;
     logic [1:0]            slot_lane;
 
-    round_robin_arbiter #(
-        .WIDTH (WALK_SLOTS)
-    ) u_write_arbiter (
+    slot_arbiter u_write_arbiter (
         .clk     (clk),
         .reset   (reset),
         .request (write_request),
-        .advance (slot_write_push),
-        .grant   (write_choice)
+        .ready   (write_space & ~status_write_request & ~page_write_request),
+        .choice  (write_choice),
+        .take    (slot_write_push)
     );
+
+    assign write_grant = slot_write_push ? write_choice : '0;
 
     assign write_slot = slot_index(write_choice);
     assign slot_lane = write_access.address[4:3];
     assign write_space = aw_can_push & w_can_push;
     assign status_write_grant = status_write_request & write_space;
     assign page_write_grant = page_write_request & write_space & ~status_write_request;
-    assign slot_write_push = (|write_request) & write_space & ~status_write_request & ~page_write_request;
-    assign write_grant = slot_write_push ? write_choice : '0;
     assign write_push = status_write_grant | page_write_grant | slot_write_push;
 
     always_comb begin

@@ -25,20 +25,18 @@ module completion_queue
     logic                  taken;
     logic [SLOT_BITS-1:0]  port_slot;
 
-    round_robin_arbiter #(
-        .WIDTH (WALK_SLOTS)
-    ) u_arbiter (
+    slot_arbiter u_arbiter (
         .clk     (clk),
         .reset   (reset),
         .request (completion_request),
-        .advance (push),
-        .grant   (choice)
+        .ready   (can_push),
+        .choice  (choice),
+        .take    (push)
     );
 
     // The slot chain selects chosen_completion by the unqualified choice.
-    assign chosen_slot = slot_index(choice);
-    assign push = (|completion_request) & can_push;
     assign completion_grant = push ? choice : '0;
+    assign chosen_slot = slot_index(choice);
 
     output_buffer #(
         .WIDTH (SLOT_BITS + $bits(completion_t))

@@ -16,11 +16,10 @@ module entry_fill
     output logic                                           beat_take,
 
     // SLOT STATE
-    output logic [WALK_SLOTS-1:0]                          beat_choice,
     input  entry_key_t                                     beat_key,
 
-    // LOOKUP RESULTS
-    input  logic                                           lookup_valid,
+    // LOOKUP RESULTS AT THE ENTRY READ
+    input  logic                                           lookup_due,
     input  logic [SLOT_BITS-1:0]                           lookup_slot,
     input  logic                                           context_hit,
     input  context_entry_t                                 context_entry,
@@ -87,8 +86,8 @@ module entry_fill
         end
     end
 
-    // The slot chain selects beat_key by the decoded beat slot.
-    assign beat_choice = WALK_SLOTS'(1) << beat_slot;
+    // The slot chain selects beat_key by the beat's slot, decoded as the beat
+    // entered the read buffer.
     assign beat_fill = (beat_fault == FAULT_NONE)
                      & (beat_pasid ? beat_key.pasid_allowed : beat_key.context_allowed);
 
@@ -106,13 +105,12 @@ module entry_fill
     logic [19:0]                held_key_pasid;
     logic [GENERATION_BITS-1:0] held_generation;
     logic                       held_clock;
+    logic                       held_valid_next;
+    logic                       held_delivered_next;
     logic                       delivering;
     logic                       filling;
 
     assign beat_take = beat_valid & ~held_valid;
-
-    // Deliveries use phase 1 cycles, because lookup results use phase 0.
-    assign delivering = held_valid & ~held_delivered & phase;
     assign filling = held_valid & held_fill & (held_pasid ? pasid_fill_ready : context_fill_ready);
 
     clock_gate u_held_gate (
@@ -134,47 +132,99 @@ module entry_fill
         held_generation <= beat_pasid ? beat_key.pasid_generation : beat_key.context_generation;
     end
 
+    always_comb begin
+        held_valid_next = held_valid;
+        held_delivered_next = held_delivered;
+        if (beat_take) begin
+            held_valid_next = 1'b1;
+            held_delivered_next = 1'b0;
+        end else begin
+            if (delivering) begin
+                held_delivered_next = 1'b1;
+            end
+            if ((held_delivered || delivering) && (!held_fill || filling)) begin
+                held_valid_next = 1'b0;
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (reset) begin
             held_valid <= 1'b0;
             held_delivered <= 1'b0;
             held_fill <= 1'b0;
-        end else if (beat_take) begin
-            held_valid <= 1'b1;
-            held_delivered <= 1'b0;
-            held_fill <= beat_fill;
         end else begin
-            if (delivering) begin
-                held_delivered <= 1'b1;
-            end
-            if (filling) begin
+            held_valid <= held_valid_next;
+            held_delivered <= held_delivered_next;
+            if (beat_take) begin
+                held_fill <= beat_fill;
+            end else if (filling) begin
                 held_fill <= 1'b0;
-            end
-            if ((held_delivered || delivering) && (!held_fill || filling)) begin
-                held_valid <= 1'b0;
             end
         end
     end
 
-    // OUTPUTS
+    // RESULT REGISTER
+    // Deliveries use phase 1 cycles, because lookup results use phase 0. The
+    // result bus runs the length of the slot column, so it starts from flops.
+    // They take a lookup result from the entry macros as they are read, and
+    // a held beat in the cycle before its delivery.
+    entry_result_t result_next;
+    logic          delivering_next;
+    logic          result_clock;
+
+    assign delivering_next = held_valid_next & ~held_delivered_next & ~phase;
+
     always_comb begin
-        if (lookup_valid) begin
-            entry_result.valid = 1'b1;
-            entry_result.slot = lookup_slot;
-            entry_result.context_valid = context_hit;
-            entry_result.context_entry = context_entry;
-            entry_result.pasid_valid = pasid_hit;
-            entry_result.pasid_entry = pasid_entry;
-            entry_result.fault = FAULT_NONE;
+        result_next.valid = lookup_due | delivering_next;
+        if (lookup_due) begin
+            result_next.slot = lookup_slot;
+            result_next.context_valid = context_hit;
+            result_next.context_entry = context_entry;
+            result_next.pasid_valid = pasid_hit;
+            result_next.pasid_entry = pasid_entry;
+            result_next.fault = FAULT_NONE;
+        end else if (beat_take) begin
+            result_next.slot = beat_slot;
+            result_next.context_valid = ~beat_pasid & (beat_fault == FAULT_NONE);
+            result_next.context_entry = beat_context;
+            result_next.pasid_valid = beat_pasid & beat_present & ~beat_error;
+            result_next.pasid_entry = beat_entry;
+            result_next.fault = beat_fault;
         end else begin
-            entry_result.valid = delivering;
-            entry_result.slot = held_slot;
-            entry_result.context_valid = ~held_pasid & (held_fault == FAULT_NONE);
-            entry_result.context_entry = held_context;
-            entry_result.pasid_valid = held_pasid & held_present;
-            entry_result.pasid_entry = held_entry;
-            entry_result.fault = held_fault;
+            result_next.slot = held_slot;
+            result_next.context_valid = ~held_pasid & (held_fault == FAULT_NONE);
+            result_next.context_entry = held_context;
+            result_next.pasid_valid = held_pasid & held_present;
+            result_next.pasid_entry = held_entry;
+            result_next.fault = held_fault;
         end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            delivering <= 1'b0;
+            entry_result.valid <= 1'b0;
+        end else begin
+            delivering <= delivering_next;
+            entry_result.valid <= result_next.valid;
+        end
+    end
+
+    clock_gate u_result_gate (
+        .clk       (clk),
+        .enable    (result_next.valid),
+        .scan_en   (scan_en),
+        .gated_clk (result_clock)
+    );
+
+    always_ff @(posedge result_clock) begin
+        entry_result.slot <= result_next.slot;
+        entry_result.context_valid <= result_next.context_valid;
+        entry_result.context_entry <= result_next.context_entry;
+        entry_result.pasid_valid <= result_next.pasid_valid;
+        entry_result.pasid_entry <= result_next.pasid_entry;
+        entry_result.fault <= result_next.fault;
     end
 
     assign context_fill_valid = held_valid & held_fill & ~held_pasid;

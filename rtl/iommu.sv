@@ -137,7 +137,7 @@ module iommu
     logic                                            lookup_valid;
     logic [15:0]                                     lookup_sid;
     logic [19:0]                                     lookup_pasid;
-    logic [SLOT_BITS-1:0]                            lookup_result_slot;
+    logic [SLOT_BITS-1:0]                            lookup_due_slot;
 
     logic [WALK_SLOTS-1:0]                           slot_lookup_request;
     logic [WALK_SLOTS-1:0]                           slot_read_request;
@@ -170,6 +170,16 @@ module iommu
     read_access_t                                    read_access;
     logic [WALK_SLOTS-1:0]                           write_choice;
     write_access_t                                   write_access;
+    logic                                            first_probe_ready;
+    logic [SLOT_BITS-1:0]                            first_probe_slot;
+    logic                                            first_probe_take;
+    logic                                            first_fill_ready;
+    logic                                            first_fill_take;
+    logic                                            second_probe_ready;
+    logic [SLOT_BITS-1:0]                            second_probe_slot;
+    logic                                            second_probe_take;
+    logic                                            second_fill_ready;
+    logic                                            second_fill_take;
     logic [WALK_SLOTS-1:0]                           first_probe_choice;
     first_probe_t                                    first_probe;
     logic [WALK_SLOTS-1:0]                           first_fill_choice;
@@ -188,10 +198,10 @@ module iommu
     probe_result_t                                   second_result;
     invalidation_t                                   invalidation;
 
-    logic                                            context_result_valid;
+    logic                                            context_result_due;
     logic                                            context_hit;
     context_entry_t                                  context_entry;
-    logic                                            pasid_result_valid;
+    logic                                            pasid_result_due;
     logic                                            pasid_hit;
     pasid_entry_t                                    pasid_entry;
     logic                                            context_fill_valid;
@@ -314,7 +324,7 @@ module iommu
         .lookup_valid       (lookup_valid),
         .lookup_sid         (lookup_sid),
         .lookup_pasid       (lookup_pasid),
-        .result_slot        (lookup_result_slot)
+        .due_slot           (lookup_due_slot)
     );
 
     // CONTEXT AND PASID CACHES
@@ -325,9 +335,9 @@ module iommu
         .phase           (phase),
         .lookup_valid    (lookup_valid),
         .lookup_sid      (lookup_sid),
-        .result_valid    (context_result_valid),
-        .result_hit      (context_hit),
-        .result_entry    (context_entry),
+        .result_due      (context_result_due),
+        .due_hit         (context_hit),
+        .due_entry       (context_entry),
         .fill_valid      (context_fill_valid),
         .fill_sid        (context_fill_sid),
         .fill_entry      (context_fill_entry),
@@ -345,9 +355,9 @@ module iommu
         .lookup_valid    (lookup_valid),
         .lookup_sid      (lookup_sid),
         .lookup_pasid    (lookup_pasid),
-        .result_valid    (pasid_result_valid),
-        .result_hit      (pasid_hit),
-        .result_entry    (pasid_entry),
+        .result_due      (pasid_result_due),
+        .due_hit         (pasid_hit),
+        .due_entry       (pasid_entry),
         .fill_valid      (pasid_fill_valid),
         .fill_sid        (pasid_fill_sid),
         .fill_pasid      (pasid_fill_pasid),
@@ -369,10 +379,9 @@ module iommu
         .beat_data               (beat_data),
         .beat_response           (beat_response),
         .beat_take               (beat_take),
-        .beat_choice             (beat_choice),
         .beat_key                (beat_key),
-        .lookup_valid            (context_result_valid & pasid_result_valid),
-        .lookup_slot             (lookup_result_slot),
+        .lookup_due              (context_result_due & pasid_result_due),
+        .lookup_slot             (lookup_due_slot),
         .context_hit             (context_hit),
         .context_entry           (context_entry),
         .pasid_hit               (pasid_hit),
@@ -391,6 +400,65 @@ module iommu
         .pasid_fill_ready        (pasid_fill_ready)
     );
 
+    // PAGING-CACHE ARBITERS
+    // The four arbiters keep their own module, and placement holds them at
+    // mid-height of the slot column. Each registers its choice, so a chain
+    // starts from a flop beside its slot.
+    slot_arbiter #(
+        .REGISTERED (1'b1)
+    ) u_first_probe_arbiter (
+        .clk     (clk),
+        .reset   (reset),
+        .request (first_probe_request),
+        .ready   (first_probe_ready),
+        .choice  (first_probe_choice),
+        .take    (first_probe_take)
+    );
+
+    assign first_probe_grant = first_probe_take ? first_probe_choice : '0;
+
+    slot_arbiter #(
+        .REGISTERED (1'b1)
+    ) u_first_fill_arbiter (
+        .clk     (clk),
+        .reset   (reset),
+        .request (first_fill_request),
+        .ready   (first_fill_ready),
+        .choice  (first_fill_choice),
+        .take    (first_fill_take)
+    );
+
+    assign first_fill_grant = first_fill_take ? first_fill_choice : '0;
+
+    slot_arbiter #(
+        .REGISTERED (1'b1)
+    ) u_second_probe_arbiter (
+        .clk     (clk),
+        .reset   (reset),
+        .request (second_probe_request),
+        .ready   (second_probe_ready),
+        .choice  (second_probe_choice),
+        .take    (second_probe_take)
+    );
+
+    assign second_probe_grant = second_probe_take ? second_probe_choice : '0;
+
+    slot_arbiter #(
+        .REGISTERED (1'b1)
+    ) u_second_fill_arbiter (
+        .clk     (clk),
+        .reset   (reset),
+        .request (second_fill_request),
+        .ready   (second_fill_ready),
+        .choice  (second_fill_choice),
+        .take    (second_fill_take)
+    );
+
+    assign second_fill_grant = second_fill_take ? second_fill_choice : '0;
+
+    assign first_probe_slot = slot_index(first_probe_choice);
+    assign second_probe_slot = slot_index(second_probe_choice);
+
     // PAGING-STRUCTURE CACHES
     paging_cache #(
         .FIRST_LEVEL (1'b1)
@@ -399,15 +467,14 @@ module iommu
         .reset            (reset),
         .scan_en          (scan_en),
         .hold             (lookup_hold),
-        .probe_request    (first_probe_request),
-        .probe_grant      (first_probe_grant),
-        .probe_choice     (first_probe_choice),
+        .probe_ready      (first_probe_ready),
+        .probe_take       (first_probe_take),
+        .probe_slot       (first_probe_slot),
         .probe_did        (first_probe.did),
         .probe_pasid      (first_probe.pasid),
         .probe_address    (first_probe.address),
-        .fill_request     (first_fill_request),
-        .fill_grant       (first_fill_grant),
-        .fill_choice      (first_fill_choice),
+        .fill_ready       (first_fill_ready),
+        .fill_take        (first_fill_take),
         .fill_did         (first_fill.did),
         .fill_pasid       (first_fill.pasid),
         .fill_address     (first_fill.address),
@@ -427,15 +494,14 @@ module iommu
         .reset            (reset),
         .scan_en          (scan_en),
         .hold             (lookup_hold),
-        .probe_request    (second_probe_request),
-        .probe_grant      (second_probe_grant),
-        .probe_choice     (second_probe_choice),
+        .probe_ready      (second_probe_ready),
+        .probe_take       (second_probe_take),
+        .probe_slot       (second_probe_slot),
         .probe_did        (second_probe.did),
         .probe_pasid      (20'h0),
         .probe_address    (second_probe.address),
-        .fill_request     (second_fill_request),
-        .fill_grant       (second_fill_grant),
-        .fill_choice      (second_fill_choice),
+        .fill_ready       (second_fill_ready),
+        .fill_take        (second_fill_take),
         .fill_did         (second_fill.did),
         .fill_pasid       (20'h0),
         .fill_address     (second_fill.address),
@@ -642,6 +708,7 @@ module iommu
         .read_lane            (read_lane),
         .beat_valid           (beat_valid),
         .beat_slot            (beat_slot),
+        .beat_choice          (beat_choice),
         .beat_pasid           (beat_pasid),
         .beat_data            (beat_data),
         .beat_response        (beat_response),

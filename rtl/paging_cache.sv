@@ -10,15 +10,14 @@ module paging_cache
     input  logic                                          hold,
 
     // SLOT REQUESTS
-    input  logic [WALK_SLOTS-1:0]                         probe_request,
-    output logic [WALK_SLOTS-1:0]                         probe_grant,
-    output logic [WALK_SLOTS-1:0]                         probe_choice,
+    output logic                                          probe_ready,
+    input  logic                                          probe_take,
+    input  logic [SLOT_BITS-1:0]                          probe_slot,
     input  logic [15:0]                                   probe_did,
     input  logic [19:0]                                   probe_pasid,
     input  logic [47:12]                                  probe_address,
-    input  logic [WALK_SLOTS-1:0]                         fill_request,
-    output logic [WALK_SLOTS-1:0]                         fill_grant,
-    output logic [WALK_SLOTS-1:0]                         fill_choice,
+    output logic                                          fill_ready,
+    input  logic                                          fill_take,
     input  logic [15:0]                                   fill_did,
     input  logic [19:0]                                   fill_pasid,
     input  logic [47:12]                                  fill_address,
@@ -144,7 +143,6 @@ module paging_cache
     logic                 compare_valid;
     logic [SLOT_BITS-1:0] compare_slot;
     key_t                 compare_key;
-    logic [SLOT_BITS-1:0]  probe_slot;
     logic                  queued_valid;
     logic [SLOT_BITS-1:0]  queued_slot;
     probe_t                queued_key;
@@ -155,16 +153,6 @@ module paging_cache
     logic                  queue_load;
     logic                  fill_port;
 
-    round_robin_arbiter #(
-        .WIDTH (WALK_SLOTS)
-    ) u_probe_arbiter (
-        .clk     (clk),
-        .reset   (reset),
-        .request (probe_request),
-        .advance (queue_load),
-        .grant   (probe_choice)
-    );
-
     // A probe whose compare may miss below level 4 keeps the queue from
     // reading, so at most one retry is ever waiting for the port.
     logic compare_may_retry;
@@ -172,13 +160,13 @@ module paging_cache
 
     assign compare_may_retry = compare_valid & (compare_key.level != 3'd4);
 
-    // The slot chain selects the probe fields by the unqualified choice, so
-    // queue_load never enters the chain.
-    assign probe_slot = slot_index(probe_choice);
+    // The slot chain selects the probe fields by the arbiter's choice, and
+    // the arbiter takes a request when the queue is ready, so queue_load
+    // never enters the chain.
     assign probe_read = (retry_valid | (queued_valid & ~compare_may_retry)) & ~fill_port & ~hold;
     assign queue_read = probe_read & ~retry_valid;
-    assign queue_load = (|probe_request) & (~queued_valid | queue_read);
-    assign probe_grant = queue_load ? probe_choice : '0;
+    assign probe_ready = ~queued_valid | queue_read;
+    assign queue_load = probe_take;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -314,18 +302,8 @@ module paging_cache
     way_t                       kept_way;
     way_t                       new_way;
 
-    round_robin_arbiter #(
-        .WIDTH (WALK_SLOTS)
-    ) u_fill_arbiter (
-        .clk     (clk),
-        .reset   (reset),
-        .request (fill_request),
-        .advance (fill_load),
-        .grant   (fill_choice)
-    );
-
-    assign fill_load = (|fill_request) & (fill_state == F_IDLE);
-    assign fill_grant = fill_load ? fill_choice : '0;
+    assign fill_ready = (fill_state == F_IDLE);
+    assign fill_load = fill_take;
     assign pending_set = set_of(pending_key);
     assign pending_start = start_index(pending_key.did, pending_key.pasid, pending_key.address);
     assign fill_current = (pending_generation == generation) & ~flush;

@@ -11,9 +11,9 @@ module pasid_cache
     input  logic                       lookup_valid,
     input  logic [15:0]                lookup_sid,
     input  logic [19:0]                lookup_pasid,
-    output logic                       result_valid,
-    output logic                       result_hit,
-    output pasid_entry_t             result_entry,
+    output logic                       result_due,
+    output logic                       due_hit,
+    output pasid_entry_t               due_entry,
 
     // FILL
     input  logic                       fill_valid,
@@ -77,7 +77,6 @@ module pasid_cache
     logic [1:0]  compare_hit;
     logic        entry_valid;
     logic        entry_hit;
-    logic        result_clock;
 
     // The set bits of the PASID follow from the set and the source ID, so
     // the tag keeps only PASID bits 19:7.
@@ -90,11 +89,9 @@ module pasid_cache
         if (reset) begin
             compare_valid <= 1'b0;
             entry_valid <= 1'b0;
-            result_valid <= 1'b0;
         end else begin
             compare_valid <= lookup_valid;
             entry_valid <= compare_valid;
-            result_valid <= entry_valid;
         end
     end
 
@@ -104,19 +101,13 @@ module pasid_cache
             compare_pasid <= lookup_pasid;
         end
         entry_hit <= |compare_hit;
-        result_hit <= entry_hit;
     end
 
-    clock_gate u_result_gate (
-        .clk       (clk),
-        .enable    (entry_valid & entry_hit),
-        .scan_en   (scan_en),
-        .gated_clk (result_clock)
-    );
-
-    always_ff @(posedge result_clock) begin
-        result_entry <= pasid_entry_t'(entry_read_data[$bits(pasid_entry_t)-1:0]);
-    end
+    // The result is registered by the entry fill path, which also carries the
+    // held beats to the slots.
+    assign result_due = entry_valid;
+    assign due_hit = entry_hit;
+    assign due_entry = pasid_entry_t'(entry_read_data[$bits(pasid_entry_t)-1:0]);
 
     // FILL REGISTER
     fill_state_t                fill_state;
@@ -134,14 +125,24 @@ module pasid_cache
     logic                       fill_current;
     logic                       fill_duplicate;
     logic                       chosen_victim;
+    logic [1:0]                 fill_set_valid;
 
     assign fill_ready = ~pending;
     assign pending_set = pending_sid[6:0] ^ pending_pasid[6:0];
     assign pending_tag = {3'b000, pending_sid, pending_pasid[19:7]};
     assign fill_current = (pending_generation == generation) & ~flush;
-    assign fill_duplicate = (way_valid[pending_set][0] & (tag_read_data[31:0] == pending_tag))
-                          | (way_valid[pending_set][1] & (tag_read_data[63:32] == pending_tag));
-    assign chosen_victim = ~way_valid[pending_set][0] ? 1'b0 : (~way_valid[pending_set][1] ? 1'b1 : replace_way);
+    assign fill_duplicate = (fill_set_valid[0] & (tag_read_data[31:0] == pending_tag))
+                          | (fill_set_valid[1] & (tag_read_data[63:32] == pending_tag));
+    assign chosen_victim = ~fill_set_valid[0] ? 1'b0 : (~fill_set_valid[1] ? 1'b1 : replace_way);
+
+    // The set's valid flops are taken with the fill's tag read, so the
+    // compare step starts from flops. Only a flush can change them before
+    // the compare, and a flush makes the fill stale.
+    always_ff @(posedge clk) begin
+        if ((fill_state == F_IDLE) && !phase) begin
+            fill_set_valid <= way_valid[pending_set];
+        end
+    end
 
     clock_gate u_pending_gate (
         .clk       (clk),

@@ -31,7 +31,7 @@ module request_intake
     output logic                             lookup_valid,
     output logic [15:0]                      lookup_sid,
     output logic [19:0]                      lookup_pasid,
-    output logic [SLOT_BITS-1:0]             result_slot
+    output logic [SLOT_BITS-1:0]             due_slot
 );
 
     // PHASE
@@ -64,19 +64,19 @@ module request_intake
     logic [15:0]           restart_sid;
     logic [19:0]           restart_pasid;
 
-    round_robin_arbiter #(
-        .WIDTH (WALK_SLOTS)
+    // Restart requests are taken in phase 0 only, after the slot granted in
+    // the previous phase 1 has dropped its request. The choice comes from a
+    // flop, since restarts are rare and the chain is long.
+    slot_arbiter #(
+        .REGISTERED (1'b1)
     ) u_restart_arbiter (
         .clk     (clk),
         .reset   (reset),
         .request (lookup_request),
-        .advance (restart_load),
-        .grant   (restart_choice)
+        .ready   (~phase & ~restart_valid),
+        .choice  (restart_choice),
+        .take    (restart_load)
     );
-
-    // Restart requests are taken in phase 0 only, after the slot granted in
-    // the previous phase 1 has dropped its request.
-    assign restart_load = ~phase & ~restart_valid & (|lookup_request);
 
     always_ff @(posedge clk) begin
         if (restart_load) begin
@@ -115,16 +115,15 @@ module request_intake
     assign lookup_sid = issue_new ? held_request.sid : restart_sid;
     assign lookup_pasid = issue_new ? (held_request.pasid_valid ? held_request.pasid : 20'h0) : restart_pasid;
 
-    // The slot of each lookup follows the three cache stages.
-    logic [2:0][SLOT_BITS-1:0] lookup_slot;
+    // The slot of each lookup follows the cache stages up to the entry read.
+    logic [1:0][SLOT_BITS-1:0] lookup_slot;
 
     always_ff @(posedge clk) begin
         lookup_slot[0] <= issue_new ? allocate_slot : restart_slot;
         lookup_slot[1] <= lookup_slot[0];
-        lookup_slot[2] <= lookup_slot[1];
     end
 
-    assign result_slot = lookup_slot[2];
+    assign due_slot = lookup_slot[1];
 
     always_ff @(posedge clk) begin
         if (reset) begin
