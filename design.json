@@ -68,11 +68,11 @@
       "+test=faults",
       "+test=invalidate",
       "+test=storm",
-      "+test=page_requests",
+      "+test=page_requests,choice_stage",
       "+test=errors",
       "+test=dirty",
-      "+test=sets",
-      "+test=backpressure",
+      "+test=sets,fill_sets",
+      "+test=backpressure,fast_memory",
       "+test=core_reset,apb_reset",
       "+test=large_pages",
       "+test=leaf_reads"

@@ -192,6 +192,7 @@ module iommu_tb;
   longint       last_take = 0;
   int           latency_limit = 0;             // cycles from acceptance to take, 0 for none
   longint       change_floor = -1;             // first cycle of a table change not yet invalidated
+  longint       last_accepted = -1;
 
   // COMPLETER STABILITY
   bit           cpl_held;
@@ -270,6 +271,7 @@ module iommu_tb;
     bit [4:0]   id;
     bit [51:0]  address;
     bit         lock;
+    longint     issued;
     longint     due;
   } read_t;
 
@@ -323,6 +325,7 @@ module iommu_tb;
   int           watched_offers;                // cycles with ARVALID for it
   int           watched_issues;
   longint       watched_issued_at;
+  int           prompt_beats[4];               // R in the cycle after AR: structure, entry fill, paging, fetch
 
   // Agent that writes a beat right after a chosen exclusive read
   localparam int AGENT_SAME = 1;
@@ -459,6 +462,7 @@ module iommu_tb;
     o.serial = serial_count++;
     outstanding[r.tag] = o;
     accepted_count++;
+    last_accepted = cycle;
   endfunction
 
   // A completion must equal the model's walk over the tables at some time inside
@@ -766,6 +770,11 @@ module iommu_tb;
       note($sformatf("AR id %0d %013h lock %0d", id, address, lock));
     if (address[4:0] != 0)
       fail($sformatf("unaligned read %013h", address));
+    // A latency of one cycle puts RVALID in the cycle after the AR handshake,
+    // and none would put it in the handshake cycle, which AXI forbids.
+    if (read_latency_min < 1 || read_latency_max < read_latency_min)
+      fail($sformatf("read latency %0d to %0d cycles, the memory needs at least one", read_latency_min,
+                     read_latency_max));
     if (id == 31) begin
       bit allowed = queue_model.fetch_allowed();
       if (lock)
@@ -799,8 +808,19 @@ module iommu_tb;
     r.id = id;
     r.address = address;
     r.lock = lock;
+    r.issued = cycle;
     r.due = cycle + longint'($urandom_range(read_latency_max, read_latency_min));
     reads.push_back(r);
+  endfunction
+
+  function automatic int beat_class(read_t r);
+    if (r.id == 31)
+      return 3;
+    case (memory.kind_of(r.address))
+      KIND_CONTEXT, KIND_PASID: return 1;
+      KIND_FIRST, KIND_SECOND:  return 2;
+      default:                  return 0;
+    endcase
   endfunction
 
   function automatic int pick_read();
@@ -1060,6 +1080,8 @@ module iommu_tb;
         current_read = reads[i];
         reads.delete(i);
         presenting_read = 1;
+        if (cycle == current_read.issued + 1)
+          prompt_beats[beat_class(current_read)]++;
         axi_rid = current_read.id;
         axi_rresp = read_response(current_read);
         // a frozen beat answers one read only
@@ -4734,6 +4756,420 @@ module iommu_tb;
     free_slots();
   endtask
 
+  // ==========================================================================
+  // CHOICE STAGE
+  // ==========================================================================
+
+  // A nested walk meets a descriptor released in each cycle of a window around
+  // one of its steps. The walk or its caches hold an entry from before a table
+  // change, so a walk that meets the broadcast must restart, and the walk after
+  // the wait must see the new tables. Each step swaps the entry to its other
+  // value, so the caches start every step warm with the tables it changes.
+  localparam int CHOICE_FIRST_PROBE = 0;        // anchored on the acceptance
+  localparam int CHOICE_SECOND_PROBE = 1;       // anchored on the first-level leaf beat
+  localparam int CHOICE_FIRST_FILL = 2;         // anchored on the second-level beat of the level-3 table
+
+  domain_t   choice_domain;
+  bit [63:0] choice_iova;
+  bit [51:0] choice_first_entry;                // level-4 entry on the first-level path
+  bit [63:0] choice_first_value[2];
+  bit [51:0] choice_second_entry;               // level-2 entry on the second-level path of the page
+  bit [63:0] choice_second_value[2];
+
+  function automatic string choice_name(int kind);
+    case (kind)
+      CHOICE_FIRST_PROBE:  return "first-level probe";
+      CHOICE_SECOND_PROBE: return "second-level probe";
+      default:             return "first-level fill";
+    endcase
+  endfunction
+
+  // Present r so that it is accepted in cycle "at" and release the held fetch
+  // in cycle at + delay. An idle unit raises rc_req_ready every other cycle,
+  // so "at" keeps the parity of the last acceptance.
+  task automatic accept_at_fetch(request_t r, bit [46:0] fetch, int delay);
+    longint at = cycle + 4 + (delay < 0 ? -delay : 0);
+    longint last;
+    if ((at - last_accepted) % 2 != 0)
+      at++;
+    last = delay > 0 ? at + delay : at;
+    while (cycle + 1 <= last) begin
+      if (cycle + 1 == at)
+        send(r);
+      if (cycle + 1 == at + delay)
+        release_fetch(fetch);
+      if (cycle + 1 < last)
+        @(posedge clk);
+      else
+        last = 0;
+    end
+    wait_cycles(2);
+    if (last_accepted != at)
+      fail($sformatf("choice stage: request accepted in cycle %0d, planned for %0d", last_accepted, at));
+  endtask
+
+  function automatic bit reads_of_beat(bit [46:0] beat);
+    foreach (reads[i])
+      if (reads[i].address[51:5] == beat)
+        return 1;
+    return 0;
+  endfunction
+
+  // Release the held anchor beat in cycle "at" and the held fetch in cycle at + delay
+  task automatic release_at_fetch(bit [46:0] anchor, bit [46:0] fetch, int delay);
+    longint at = cycle + 1 + (delay < 0 ? -delay : 0);
+    longint last = delay > 0 ? at + delay : at;
+    while (cycle + 1 <= last) begin
+      if (cycle + 1 == at)
+        held_beats.delete(anchor);
+      if (cycle + 1 == at + delay)
+        release_fetch(fetch);
+      if (cycle + 1 < last)
+        @(posedge clk);
+      else
+        last = 0;
+    end
+  endtask
+
+  task automatic choice_change(int kind, int value);
+    if (kind == CHOICE_SECOND_PROBE)
+      tables.write(choice_second_entry, choice_second_value[value]);
+    else
+      tables.write(choice_first_entry, choice_first_value[value]);
+  endtask
+
+  function automatic bit [255:0] choice_descriptor(int kind);
+    if (kind == CHOICE_SECOND_PROBE)
+      return descriptor(2, 3, choice_domain.did, 0, choice_iova, 0);
+    return descriptor(6, 1, choice_domain.did, choice_domain.pasid, choice_iova, 0);
+  endfunction
+
+  // One step: the swept descriptor and a wait, the walk, then a walk after the wait
+  task automatic choice_step(int kind, int delay, int current, int unmet, ref int extra);
+    domain_t   d = choice_domain;
+    request_t  r = domain_request(d, choice_iova);
+    bit [51:0] address;
+    bit [46:0] fetch;
+    bit [46:0] anchor;
+    int        waits = waits_done;
+    int        first = taken_count;
+    int        fetched = descriptors_fetched;
+    int        reads = id_reads[0];
+
+    // the first-level fill needs a cold first-level cache
+    if (kind == CHOICE_FIRST_FILL)
+      queue_descriptor(descriptor(6, 0, d.did, d.pasid));
+    fetch = next_queue_beat();
+    held_fetch[fetch] = 1;
+    queue_descriptor(choice_descriptor(kind));
+    queue_wait();
+    ring();
+    wait (descriptors_fetched == fetched + (kind == CHOICE_FIRST_FILL) && fetch_outstanding);
+
+    if (kind == CHOICE_FIRST_PROBE) begin
+      begin_change();
+      choice_change(kind, 1 - current);
+      accept_at_fetch(r, fetch, delay);
+    end else begin
+      if (kind == CHOICE_SECOND_PROBE)
+        address = tables.fl_entry(d.fl_root, d.sl_root, choice_iova, 1);
+      else
+        address = tables.sl_entry(d.sl_root, {12'h0, choice_first_value[current][51:12], 12'h000}, 1);
+      anchor = address[51:5];
+      send(r);
+
+      // the second-level read of the level-3 table address comes after the level-4 read
+      while (kind == CHOICE_FIRST_FILL && !reads_of_beat(choice_first_entry[51:5]))
+        @(posedge clk);
+      held_beats[anchor] = 1;
+      wait_read_issued(anchor, 0);
+      begin_change();
+      choice_change(kind, 1 - current);
+      release_at_fetch(anchor, fetch, delay);
+    end
+    wait_waits(waits + 1);
+    end_change();
+    if (id_reads[0] - reads > unmet)
+      extra++;
+
+    send(r);
+    wait_taken(first + 2);
+    wait_quiet();
+    if (taken_count != first + 2)
+      fail($sformatf("choice stage, %s, fetch at %0d: %0d completions for two requests", choice_name(kind), delay,
+                     taken_count - first));
+  endtask
+
+  task automatic choice_window(int kind, int first_delay, int last_delay);
+    domain_t  d = choice_domain;
+    request_t r = domain_request(d, choice_iova);
+    int       current = 0;
+    int       unmet;
+    int       extra = 0;
+    int       reads = id_reads[0];
+
+    // read count of a walk that meets no descriptor
+    if (kind == CHOICE_FIRST_FILL)
+      send_descriptor(descriptor(6, 0, d.did, d.pasid));
+    send(r);
+    wait_quiet();
+    unmet = id_reads[0] - reads;
+
+    for (int delay = first_delay; delay <= last_delay; delay++) begin
+      choice_step(kind, delay, current, unmet, extra);
+      current = 1 - current;
+    end
+
+    // the first value back, and the caches warm with it
+    if (current != 0) begin
+      begin_change();
+      choice_change(kind, 0);
+      queue_descriptor(choice_descriptor(kind));
+      drain_queue();
+      end_change();
+      send(r);
+      wait_quiet();
+    end
+    note($sformatf("choice stage, %s: fetch released %0d to %0d cycles from the anchor, the walk read more than the %0d reads of an unmet walk in %0d steps",
+                   choice_name(kind), first_delay, last_delay, unmet, extra));
+    if (extra == 0)
+      fail($sformatf("choice stage, %s: no step met the walk", choice_name(kind)));
+  endtask
+
+  // Sustained nested translations against a 16-cycle memory, caches warm
+  task automatic choice_burst(domain_t d, output real interval);
+    request_t measured[$];
+    read_latency_min = 16;
+    read_latency_max = 16;
+    for (int i = 0; i < 32; i++)
+      send(domain_request(d, path(1, 2, 3, i)));
+    wait_quiet();
+    for (int i = 0; i < 96; i++)
+      measured.push_back(domain_request(d, path(1, 2, 3, (i * 13) % 32), 1, (i % 3) == 0));
+    measure_interval(measured, 16, interval);
+  endtask
+
+  task automatic test_choice_stage();
+    domain_t   burst;
+    bit [63:0] other;
+    bit [51:0] alternate;
+    bit [51:0] gpa;
+    real       rates[2];
+    cycle_limit = 30000;
+    start_unit(1, 1);
+    set_stamp();
+    burst = make_domain(16'h5100, 20'h9, 3, 16'h0051);
+    for (int i = 0; i < 32; i++)
+      map(burst, path(1, 2, 3, i));
+
+    // nested domain, and the other value of each swapped entry
+    set_stamp();
+    choice_iova = path(0, 4, 2, 1);
+    other = path(0, 4, 2, 2);
+    choice_domain = make_domain(16'h5200, 20'h3, 3, 16'h0052);
+    map(choice_domain, choice_iova);
+    map(choice_domain, other);
+    choice_first_entry = tables.fl_entry(choice_domain.fl_root, choice_domain.sl_root, choice_iova, 4);
+    choice_first_value[0] = tables.read(choice_first_entry);
+    alternate = tables.new_first_level_table(choice_domain.sl_root, 4);
+    tables.fl_map(alternate, choice_domain.sl_root, choice_iova, data_gpa(choice_domain, other), 0,
+                  FL_RW | FL_US | FL_A | FL_D);
+    choice_first_value[1] = tables.read(tables.fl_entry(alternate, choice_domain.sl_root, choice_iova, 4));
+    gpa = data_gpa(choice_domain, choice_iova);
+    choice_second_entry = tables.sl_entry(choice_domain.sl_root, 64'(gpa), 2);
+    choice_second_value[0] = tables.read(choice_second_entry);
+    begin
+      bit [51:0] leaf_table = tables.allocate(KIND_SECOND, 1);
+      choice_second_value[1] = {12'h0, leaf_table[51:12], 12'h000} | SL_R | SL_W | SL_X;
+      tables.write(choice_second_entry, choice_second_value[1]);
+      tables.sl_map(choice_domain.sl_root, 64'(gpa), 52'h777_0005_2000, 0, SL_R | SL_W);
+      tables.write(choice_second_entry, choice_second_value[0]);
+    end
+
+    // the windows run between two measurements of the rate
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass > 0) begin
+        read_latency_min = 2;
+        read_latency_max = 2;
+        send(domain_request(choice_domain, choice_iova));
+        wait_quiet();
+        for (int kind = 0; kind < 3; kind++)
+          choice_window(kind, kind == CHOICE_FIRST_PROBE ? -3 : -2, 8);
+
+        // every slot still takes a walk
+        occupy_slots(slots);
+        free_slots();
+      end
+      choice_burst(burst, rates[pass]);
+    end
+    note($sformatf("choice stage: %0.2f cycles between completions before the windows, %0.2f after", rates[0],
+                   rates[1]));
+    if (rates[1] > rates[0] + 0.25)
+      fail($sformatf("choice stage: %0.2f cycles between completions after the windows, %0.2f before", rates[1],
+                     rates[0]));
+  endtask
+
+  // ==========================================================================
+  // FAST MEMORY
+  // ==========================================================================
+
+  // Every read answers in the first cycle after its AR handshake and ARREADY
+  // stays high, so a beat comes as soon after its push as AXI allows. Context
+  // and PASID misses, paging reads and descriptor fetches are mixed, first one
+  // walk at a time and then in bursts with flushes between them.
+  task automatic fast_traffic(int round);
+    domain_t domains[$];
+    int      first = taken_count;
+    int      sent = 0;
+    set_stamp();
+    for (int k = 0; k < 6; k++) begin
+      domains.push_back(make_domain({8'h62 + 8'(round), 8'(k * 41)}, 20'(k * 3 + 1), k % 4 + 1,
+                                    16'h0620 + 16'(round * 8 + k)));
+      for (int p = 0; p < 6; p++)
+        map(domains[k], path(0, 1, k, p));
+    end
+
+    // one walk at a time, so each beat meets an empty read buffer
+    foreach (domains[k])
+      for (int p = 0; p < 2; p++) begin
+        send(domain_request(domains[k], path(0, 1, k, p), 1, p));
+        sent++;
+        wait_taken(first + sent);
+      end
+
+    for (int burst = 0; burst < 3; burst++) begin
+      for (int i = 0; i < 24; i++) begin
+        int k = $urandom_range(domains.size() - 1);
+        send(domain_request(domains[k], path(0, 1, k, $urandom_range(5)), 1, $urandom_range(1)));
+      end
+      sent += 24;
+      queue_descriptor(descriptor(4, 1));
+      queue_descriptor(descriptor(burst == 1 ? 1 : 7, 1, domains[burst].did, domains[burst].pasid));
+      queue_descriptor(descriptor(3, 0, domains[0].sid, domains[0].pasid, 64'h0000_0000_0123_4000));
+      queue_descriptor(descriptor(2, 2, domains[burst].did));
+      queue_wait();
+      ring();
+      wait_taken(first + sent);
+      wait_quiet();
+    end
+  endtask
+
+  task automatic test_fast_memory();
+    string classes[4] = '{"root or directory", "context or PASID", "paging", "descriptor"};
+    cycle_limit = 20000;
+    read_latency_min = 1;
+    read_latency_max = 1;
+    start_unit(1, 1);
+    for (int round = 0; round < 2; round++) begin
+      int    earlier[4] = prompt_beats;
+      string order = "in order";
+      if (round > 0)
+        order = "reordered";
+      read_reorder = round;
+      fast_traffic(round);
+      note($sformatf("fast memory, %s: beats in the cycle after their AR handshake: %0d root or directory, %0d context or PASID, %0d paging, %0d descriptor",
+                     order, prompt_beats[0] - earlier[0], prompt_beats[1] - earlier[1], prompt_beats[2] - earlier[2],
+                     prompt_beats[3] - earlier[3]));
+      foreach (classes[c])
+        if (prompt_beats[c] == earlier[c])
+          fail($sformatf("fast memory, %s: no %s beat came in the cycle after its AR handshake", order, classes[c]));
+    end
+  endtask
+
+  // ==========================================================================
+  // FILL SETS
+  // ==========================================================================
+
+  // Two walks miss on different keys of one set, and memory returns the beats
+  // that they fill from back to back. The set has a free way for each, so
+  // later walks of both keys must hit.
+  typedef struct {
+    string     what;
+    request_t  warm;
+    request_t  walks[2];
+    bit [51:0] entries[2];
+    request_t  checks[2];
+    int        paging;                         // reads of a walk that hits, -1 for any
+  } set_pair_t;
+
+  task automatic fill_set_pair(set_pair_t c);
+    bit [46:0] beats[2];
+    int        spacing;
+    expect_reads($sformatf("%s: warm walk", c.what), c.warm, -1, -1);
+    foreach (c.entries[i]) begin
+      beats[i] = c.entries[i][51:5];
+      held_beats[beats[i]] = 1;
+      beat_returned.delete(beats[i]);
+    end
+    send(c.walks[0]);
+    send(c.walks[1]);
+    foreach (beats[i])
+      wait_read_issued(beats[i], i);
+    wait_cycles(4);
+    held_beats.delete(beats[0]);
+    held_beats.delete(beats[1]);
+    wait_quiet();
+    spacing = int'(beat_returned[beats[1]] - beat_returned[beats[0]]);
+    if (spacing != 1 && spacing != -1)
+      fail($sformatf("%s: held beats returned %0d cycles apart", c.what, spacing));
+    foreach (c.checks[i])
+      expect_reads($sformatf("%s: walk of source ID %04h PASID %0h at %016h", c.what, c.checks[i].sid,
+                             c.checks[i].pasid, c.checks[i].iova), c.checks[i], c.paging, 0);
+  endtask
+
+  task automatic test_fill_sets();
+    set_pair_t cases[$];
+    bit [63:0] pages[2] = '{path(0, 1, 5, 0), path(0, 2, 5, 0)};
+    cycle_limit = 20000;
+    read_latency_min = 4;
+    read_latency_max = 4;
+    start_unit();
+    set_stamp();
+
+    // context cache: source IDs 6A33 and 6B33 share set 33
+    // PASID cache: PASIDs 45 and 1045 of source ID 6C55 share a set, and the context entry is warm
+    for (int cache = 0; cache < 2; cache++) begin
+      set_pair_t c;
+      domain_t   pair[2];
+      pair[0] = make_domain(cache ? 16'h6C55 : 16'h6A33, cache ? 20'h00045 : 20'h1, 2, 16'h06A3 + 16'(cache * 2));
+      pair[1] = make_domain(cache ? 16'h6C55 : 16'h6B33, cache ? 20'h01045 : 20'h1, 2, 16'h06A4 + 16'(cache * 2));
+      c.what = cache ? "PASID entries of one set" : "context entries of one set";
+      c.paging = -1;
+      foreach (pair[i]) begin
+        map(pair[i], pages[0]);
+        map(pair[i], pages[0] + 64'h1000);
+        c.walks[i] = domain_request(pair[i], pages[0]);
+        c.checks[i] = domain_request(pair[i], pages[0] + 64'h1000);
+        c.entries[i] = cache ? tables.pasid_entry_address(pair[i].sid, pair[i].pasid)
+                             : tables.context_entry_address(pair[i].sid);
+      end
+      c.warm = make_request(cache ? 16'h6C55 : 16'h6A00, 1, 20'h00002, pages[0]);
+      cases.push_back(c);
+    end
+
+    // paging caches: level-2 entries of IOVA bits 29:21 equal to 5 share a set, and the
+    // context, PASID and level-4 entries are warm
+    for (int pgtt = 1; pgtt <= 2; pgtt++) begin
+      set_pair_t c;
+      domain_t   d = make_domain(16'h6D00 + 16'(pgtt), 20'h1, pgtt, 16'h06D0 + 16'(pgtt));
+      c.what = pgtt == 1 ? "first-level entries of one set" : "second-level entries of one set";
+      c.paging = 1;
+      map(d, path(0, 3, 0, 0));
+      c.warm = domain_request(d, path(0, 3, 0, 0));
+      foreach (pages[i]) begin
+        map(d, pages[i]);
+        map(d, pages[i] + 64'h1000);
+        c.walks[i] = domain_request(d, pages[i]);
+        c.checks[i] = domain_request(d, pages[i] + 64'h1000);
+        c.entries[i] = pgtt == 1 ? tables.fl_entry(d.fl_root, 0, pages[i], 2) : tables.sl_entry(d.sl_root, pages[i], 2);
+      end
+      cases.push_back(c);
+    end
+
+    foreach (cases[i])
+      fill_set_pair(cases[i]);
+  endtask
+
   task automatic run_test(string name);
     note($sformatf("test %s", name));
     case (name)
@@ -4750,6 +5186,9 @@ module iommu_tb;
       "apb_reset":     test_apb_reset();
       "large_pages":   test_large_pages();
       "leaf_reads":    test_leaf_reads();
+      "choice_stage":  test_choice_stage();
+      "fast_memory":   test_fast_memory();
+      "fill_sets":     test_fill_sets();
       default:         fail($sformatf("no test named %s", name));
     endcase
     wait_quiet();
