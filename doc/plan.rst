@@ -563,9 +563,10 @@ The reduced library is derived by the set-up script from the installed kit in
 all three Vts and corners: every xp25 and xp33 drive variant and every NAND4
 and NOR4 cell is removed. DFFHQx4 is barred as well because it has no scan
 twin. Synthesis, repair, the clock tree and hold fixing see only that library.
-Flops and the clock tree are RVT, logic is LVT by default and SLVT only where
-a path needs it, at most 25% of instances, counted by the library check on
-every netlist. Synthesis keeps the binary code of the walk slot's
+Flops are RVT, the clock tree and logic are LVT by default, and SLVT is used
+only where a path needs it, at most 25% of instances, counted by the library
+check on every netlist. The port leaves of the tree may step to RVT cells
+to arrive later. Synthesis keeps the binary code of the walk slot's
 ``read_kind`` register. It has no reset, and once recoded to one-hot its
 flops could not be matched to the RTL from an arbitrary start state, which
 failed sign-off's ``rtl`` check.
@@ -669,35 +670,47 @@ r22_slot_chains):
 Clock tree
 ----------
 
-The ``clk`` pin is on the north edge, 195 um from the centre of the strip.
-A trunk of BUFx12f buffers, one at the pin, one about every 65 um and one at
-the centre, carries the clock there, and the tree builder grows an H-tree
-from the centre, first along the long axis. Its sinks are leaf drivers that
-the flow places before the tree is built:
+The ``clk`` pin is on the north edge, above the first-level paging-cache
+pair. The tree is LVT throughout, so it costs no SLVT share. A trunk of
+BUFx16f buffers carries the clock from a first buffer beside the macro to
+the centre of the leaf drivers, at most 100 um apart, and the tree builder
+grows an H-tree from there, first along the long axis, with a buffer every
+60 um (four buffers from its root to a leaf driver, where it put six by its
+own characterization). Its sinks are leaf drivers that the flow places
+before the tree is built:
 
 - Every register belongs to a leaf group of at most 28 clock pins within
   18 um, all from one clock domain and one port side, found by halving the
-  domain's pins along the longer side.
-- A gated group is driven by a copy of its clock gate (ICGx5) on the same
-  enable and test enable, and an ungated group by a BUFx6f of about the same
-  delay. Gated and ungated registers are therefore the same number of stages
-  from the root, and each gate sits one stage ahead of its registers, where
-  the registers that drive its enable are.
+  domain's pins along the longer side. Port registers are found with
+  ``scan_en`` held low, as in the functional mode. With it free, every scan
+  flop counted as an input register through its scan enable.
+- A gated group is driven by a copy of its clock gate (ICGx5, LVT) on the
+  same enable and test enable, and an ungated group by a BUFx5 (LVT), whose
+  delay follows the ICGx5's within 2 ps from 10 to 30 fF. Gated and
+  ungated registers are therefore the same number of stages from the root,
+  and each gate sits one stage ahead of its registers, where the registers
+  that drive its enable are.
 - Each SRAM clock pin has a BUFx8 of its own beside the pin. Left on the
   clock net, the tree builder would put the eight macros on a tree of their
   own, clocked well ahead of the registers that feed them.
+
+The builder moves the driver of its net next to its root buffer. The trunk
+buffers are put back on their spans afterwards, and the tool's clock net
+repair is not run, since it added a buffer to the span that the move had
+stretched.
 
 The ``pclk`` tree (136 registers) is built by the tree builder from its
 port.
 
 The gate copies bring each enable and test enable to every group of the
 gate, across the spread of the walk slots (about 200 um), so the flow
-repairs those nets before the tree. Once the tree is built, an output port
-group that arrives after the mean clock arrival gets a faster leaf buffer
-and an input port group that arrives before it a slower one, so outputs sit
-on the early side of the mean and inputs on the late side. The tree
-builder's own sink clustering is not used, since its clusters added a stage
-of long leaf wires. Clock wires are estimated on M5 (about 19 ohm/um)
+repairs those nets before the tree. Once the tree is built, the leaf
+driver of each port group steps along a list of cells ordered by delay, in
+up to eight rounds, until inputs sit on the late side of the mean clock
+arrival and outputs on the early side. HB delay cells at the slow end serve
+groups of one or two registers, and a step that takes a group's clock pins
+over 85 ps of slew at SS is undone. The tree builder's own sink clustering
+is not used, since its clusters added a stage of long leaf wires. Clock wires are estimated on M5 (about 19 ohm/um)
 rather than at the platform's 51 ohm/um, and the tree is routed on M4 to M7.
 
 The tree is built to 90 ps of slew at SS on every pin, the trunk included.
@@ -707,11 +720,14 @@ slew limit. ``scripts/report_clock_tree.tcl`` reports the insertion delay,
 the skew between registers on timed paths, the port registers' offsets from
 the mean arrival, the slack at the clock gate enables and the slew at every
 tree pin, all at SS on the tree database, and ``make check-clock-final``
-runs it on the final database with its extracted parasitics. On r23 the
-tree reached 459 to 530 ps of insertion delay (mean 502 ps) after the tree
-stage and 457 to 563 ps (mean 511 ps) on the final database, against the
-aim of about 350 ps. The trunk from the north edge to the middle of the
-strip alone takes about 220 ps.
+runs it on the final database with its extracted parasitics. The RVT tree
+of r23 reached 459 to 530 ps of insertion delay (mean 502 ps) after the
+tree stage, with 228.5 ps on its trunk alone. The LVT tree with the
+shorter trunk and four levels reached 319 to 374 ps (mean 351 ps) on the
+same placement, and 336 to 395 ps (mean 366 ps) on the placement of the
+changed RTL (run r24: 39.1 ps worst register skew, 102.0 ps with OCV and
+CRPR, port registers within 27.4 ps of the mean, 85.6 ps worst tree pin
+slew at SS).
 
 The constraints are read again once the tree is built, so that the port
 budgets count from the mean clock arrival at the registers. Setup is then
@@ -720,7 +736,10 @@ at SS and FF together with ``scan_en`` free, so that the shift paths are
 repaired as well. The hold buffers (HB cells) are freed for this step only.
 Hold repair runs in rounds and stops when a round gains less than 1 ps,
 because ``repair_timing`` otherwise keeps adding buffers on endpoints that it
-cannot mend.
+cannot mend. It delays every load of a driver within the hold margin but
+checks setup only at the endpoint it repairs, so a load on a failing setup
+path can get a whole hold buffer. Such a load is moved back ahead of its
+buffer where it still meets hold there, at SS and FF with ``scan_en`` free.
 
 Routing and finishing
 ---------------------

@@ -30,3 +30,8 @@ r23,20b77a6,signoff (whole),-0.0658,-7.245,0.0034,,0,11631,95426,whole make sign
 r23,ff406a8,swap,-0.0223,-0.0895,0.0012,,,11631,95426,Vt swap stage on the r23 ECO database at 8 threads with routing untouched: SPEF read with | as its divider so every gated clock net is annotated (before: -65.8 ps and 7.24 ns as sign-off); 13 launch clock gates and 3296 data path cells to SLVT (44 undone for hold); 17 endpoints under the 10 ps margin; SLVT 8.7%; 13 slew pins on 5 nets left; figures on the stage's extraction (runs/r23_vt_swap.rst)
 r23,ff406a8,signoff (whole),-0.0223,-0.0895,0.0012,,0,11631,95426,whole make signoff from a clean clone at 8 threads on the final layout after the Vt swap stage: SIGNOFF OPEN (26 passed; open: slack and electrical); setup -22.3 ps at SS on 9 endpoints; 13 slew pins at SS and 7 at TT and FF on five nets; DRC LVS routing hold clocks IR goals and rtl (1 h 39 min) pass; power 56.0 mW (55.6 before the swaps)
 r23,aba2564,fix and second swap (probe),-0.0479,-0.2028,0.0011,,0,,95929,scratch stage (not in the flow) on the r23 Vt swap database at 12 threads: ECO repair again on extracted parasitics (160 slew buffers in 93 nets; 39 resized for setup; 332 hold buffers; 538 cells changed; setup +3.2 ps and hold 12.0 ps after repair) then every signal net routed again (0 violations after 14 iterations in 1 h 35 min) and the Vt swap stage again at 8 threads: -71.6 ps (TNS 1.99 ns) after the route and -47.9 ps (TNS 0.20 ns) after the swap; the five slew nets passed but 11 pins on other nets went over; not taken (runs/r23_fix_reroute.rst)
+r24,cec035c,placed (probe p2),-0.1103,-14.138,,,,20064,,"uncommitted RTL changes on cec035c, probe at 4 threads: every slot arbiter a kept module in the two slot bands beside mid-height with a direct choice; read path lookups at arrival and ID record; result selects from flops; fill set valid flags taken with the tag read; 433 failing endpoints (r23 1,046); worst the second-level chain (-110.3 ps) (runs/r24_rtl_at_cause.rst)"
+r24,cec035c,placed (probe p3),-0.0822,-3.030,,,,20120,,"uncommitted RTL: p2 with the registered choice on the four paging-cache ports; 126 failing endpoints; worst invalidation hold through ready and grant into slot 11 (-82.2 ps) and the second-level chain from slot 0 (-80.9 ps)"
+r24,bfdce4b,placed (probe p4),-0.0534,-0.788,,,,20214,91935,"RTL of bfdce4b and flow through placement as committed: ready and take between port and arbiter, registered restart choice, result register in entry_fill; 48 failing endpoints; cut report worst 47.7%; floorplan check 25 of 25 at 52.73%; SLVT 2.2% placed"
+r24,bfdce4b,placed (probe p5),-0.1873,-16.906,,,,,,"p4 with placement repair on 1.10 times the platform signal wire RC (uncommitted flow change, not kept): reads -118.8 ps at 1.0 and -187.3 ps at 1.10 where p4 reads -53.4 and -120.6 ps; 5,587 buffers in the first repair against 4,884"
+r24,bfdce4b,cts (probe p4),-0.0489,-0.584,0.0092,,,,94559,"LVT tree with a short trunk and four levels on the p4 placement (tree stage of the next commit): insertion 336 to 395 ps (mean 366), 39.1 ps worst register skew, 102.0 ps with OCV and CRPR, ports within 27.4 ps, 85.6 ps worst tree pin slew; SLVT 2.4% (runs/r24_clock_tree.rst)"
