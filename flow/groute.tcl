@@ -15,6 +15,25 @@ set_routing_layers -signal M2-M7 -clock [join $clock_layers -]
 # its detailed route failed in the middle of the strip.
 set_global_routing_layer_adjustment M2-M7 0.25
 
+# LAYER RC
+# Global route estimates at the platform's layer RC read the routed r23
+# block's worst slack 70 ps optimistic. At 1.15 times it they match
+# extraction on worst slack and TNS (runs/r23_correlation.rst), so every
+# estimate of this stage uses that scale. It raises the clock nets too,
+# whose extracted capacitance matched the platform's figure.
+set layer_rc_scale 1.15
+set channel [open $platform/setRC.tcl]
+set rc_text [read $channel]
+close $channel
+set layer_rc [regexp -all -inline -line {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $rc_text]
+if {![llength $layer_rc]} {
+    error "no layer RC in $platform/setRC.tcl"
+}
+foreach {line layer resistance capacitance} $layer_rc {
+    set_layer_rc -layer $layer -resistance [expr {$resistance * $layer_rc_scale}] \
+        -capacitance [expr {$capacitance * $layer_rc_scale}]
+}
+
 # GLOBAL ROUTE
 # Each extra congestion iteration takes about a minute at this size, so the
 # router gets 5.
@@ -32,14 +51,18 @@ report_worst_slack -min
 # it made no progress in 20 minutes), and the route is then made again with
 # its buffers. Setup and hold are repaired on the same parasitics, setup
 # with scan_en held low and hold at SS and FF with scan_en free.
-repair_design -verbose
+# The margins cover what the detailed route moves. On r23 it moved single
+# endpoints by a deviation of 21.1 ps against these estimates, 27.6 ps at
+# the 5th percentile of the failing ones, so setup keeps 30 ps. Slew keeps
+# 15% below the limit and capacitance 10%.
+repair_design -slew_margin 15 -cap_margin 10 -verbose
 global_connect
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 50 -max_passes 10 -verbose
+repair_timing -setup -setup_margin 30 -repair_tns 50 -max_passes 10 -verbose
 unset_case_analysis [get_ports scan_en]
 unset_dont_use $hold_buffers
 source flow/hold.tcl
-repair_hold_rounds 10
+repair_hold_rounds 12
 set_dont_use $hold_buffers
 global_connect
 detailed_placement
