@@ -764,6 +764,16 @@ route without rerouting as it goes, legalizes and routes again (about 30
 minutes). Detailed routing runs on the saved guides for at most ten
 iterations.
 
+The global route stage estimates at 1.15 times the platform's layer RC,
+the scale at which its estimates matched the extraction of the routed r23
+block on worst slack and TNS (runs/r23_correlation.rst), and repairs with
+the margins that the same comparison gives: 30 ps of setup (the route moved
+single endpoints by a deviation of 21.1 ps, 27.6 ps at the 5th percentile
+of the failing ones), 15% of slew, 10% of capacitance and 12 ps of hold.
+The detailed route starts only when the global route meets these with no
+overflow. Placement repair stays on the platform's signal RC, since no one
+scale fits placement estimates of every length.
+
 After detailed routing a skew stage puts clock buffers on late capture
 leaves, and an ECO stage extracts the parasitics of the layout and repairs
 on them: design rules, setup at SS (with ``scan_en`` held low) and hold at

@@ -40,18 +40,18 @@ in signoff/pending with their figures and causes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Testbench, twelve runs on the RTL | all pass | 12 of 12 (sign-off `bench` 16 of 16) | `signoff run --only bench` on the bench of fd75eca |
+| Testbench, twelve runs on the RTL | all pass | 12 of 12 (sign-off `bench` 16 of 16) on the RTL of bfdce4b | `signoff run --only design,bench`, run r24 |
 | Testbench on the synthesized and final netlists | all pass | `gatesim` 24 of 24 | whole `make signoff` on r23 after the Vt swap stage |
-| Mutants caught, all and control | 85% and 70% | 30 of 30 (100%) and 17 of 20 (85%); survivors 103, 111 and 112 argued equivalent (see Open) | `signoff run --only mutants` on the bench of fd75eca (same draw) |
-| Coverage of lines and branches | 90% | 99.3% and 98.0% | `signoff run --only lock,design,bench,coverage,mutants` on 9d99846 |
-| Translation interval times walk slots | at most 64 | 5.10 x 12 = 61.2 (large pages 5.15) | `signoff run --only lock,design,bench,coverage,mutants` on 9d99846 |
+| Mutants caught, all and control | 85% and 70% | 30 of 30 (100%) and 16 of 20 (80%) on the RTL of bfdce4b; survivors 91, 97, 101 and 110 (see Open) | `signoff run --only coverage,mutants`, run r24 |
+| Coverage of lines and branches | 90% | 99.3% and 98.1% on the RTL of bfdce4b | `signoff run --only coverage,mutants`, run r24 |
+| Translation interval times walk slots | at most 64 | 5.24 x 12 = 62.9 (large pages 5.30) on the RTL of bfdce4b; release 1.0: 5.10 x 12 = 61.2 (5.15) | `signoff run --only design,bench`, run r24 |
 | Cells (estimate) | about 50,000 | 82,709 after synthesis, 90,636 placed, 93,278 after the tree, 93,554 at global route, 95,426 after the skew and ECO stages, at 12 slots, the allowed count nearest the estimate | run r23 |
 | Removed cells in any netlist | 0 | 0 (synthesis, placed, tree, global route, ECO, Vt swap, final, hand-off) | run r23 |
 | SLVT share | at most 25% | 3.2% placed, 4.9% after the tree, 5.0% at global route, 5.2% after the ECO, 8.7% after the Vt swap stage | run r23 |
 | Utilization at start | 53% | 52.21% of the frozen 95.58 x 382.32 um core, 4:1 | floorplan check, run r23 |
 | Frozen outline and the other locked goals | die 38,200 to 38,225 um2, height over width 3.99 to 4.01 | 38,212 um2 and 4.00; `goals` 5 of 5 | whole `make signoff` on r23 after the Vt swap stage |
 | Nets across the slot region, every 20 um | at most half the free vertical tracks | 49.9% at 160 um on the placed database (50.3% in r22, 82% in r20) | `make check-cuts`, run r23 |
-| Placed setup WNS at SS, func, ideal clocks | -59 ps or better | -194.2 ps, TNS -67.6 ns (r22 -164.6 ps) | run r23 |
+| Placed setup WNS at SS, func, ideal clocks | -59 ps or better | -53.4 ps, TNS -0.79 ns, 48 endpoints (release 1.0, r23: -194.2 ps, TNS -67.6 ns) | run r24 (probe p4), runs/r24_rtl_at_cause.rst |
 | Setup and hold after the tree, placement parasitics | -59 ps or better, 0 | setup -201.0 ps (TNS -46.5 ns), hold +8.0 ps (r22 -118.9 ps) | run r23 |
 | Clock tree at SS | about 350 ps insertion, 60 ps skew, 90 ps slew | after the tree: 459 to 530 ps (mean 502), 52.9 ps worst register skew, 84.6 ps worst tree pin slew (`make check-clock`); final database after the Vt swap stage with its extracted parasitics: 457 to 563 ps (mean 511), 80.8 ps worst register skew with 15 of 21,398 register pairs over 60 ps, port registers within 53.4 ps of the mean, clock-gate enables +33.7 ps, 82.8 ps worst tree pin slew (`make check-clock-final`) | run r23 |
 | Global route overflow | 0 at the platform's reserve | 7 tracks (5 in r22, 16,647 in r19) | run r23 |
@@ -96,14 +96,57 @@ supply pins, SPEF and the SDC of each mode. The views are built, not
 committed, and `make check-views` passed on the views of this layout. doc/integration.rst
 describes the views and how the block connects.
 
+## Toward release 1.1
+
+Release 1.1 is to close setup and slew at their causes before the route
+and be signed off from an empty build folder. The RTL changed at commit
+bfdce4b for the causes that the r23 runs showed (runs/r24_rtl_at_cause.rst):
+every slot arbiter sits at mid-height of the slot column, the paging-cache
+and restart lookup ports register their choice, the lookup result bus
+starts from a register, and the read path looks its beats up as they
+arrive. Placed with ideal clocks, the changed RTL reads -53.4 ps (TNS
+0.79 ns, 48 endpoints) against -194.2 ps on r23, within the 5% of the
+period that the RTL must meet there. The bench passes with 5.24 cycles
+between completions at 12 slots (62.9 against 64).
+
+The wire RC that repair uses was set from a correlation of estimates with
+extraction on r23's routed database (runs/r23_correlation.rst): the global
+route stage estimates at 1.15 times the platform's layer RC and keeps
+30 ps of setup margin, 15% of slew and 10% of capacitance, since the route
+moved single endpoints by a deviation of 21.1 ps against that estimate.
+Placement repair stays on the platform's RC, because repair on 1.10 times
+it placed worse at either reading (probe p5 of runs/r24_rtl_at_cause.rst).
+
+The clock tree is now LVT throughout, with a shorter trunk and four tree
+levels (runs/r24_clock_tree.rst). On the placement of the changed RTL its
+mean insertion delay at SS is 366 ps (502 ps on r23), register skew 39.1 ps
+(102.0 ps with OCV and CRPR), port registers within 27.4 ps of the mean,
+and setup after the tree reads -48.9 ps (TNS 0.58 ns; r23 -201.0 ps and
+46.5 ns), hold +9.2 ps.
+
+At global route (runs/r24_global_route.rst) the layout has no overflow, but
+setup reads -65.5 ps on the calibrated estimates and 8 pins are over the
+slew limit, against the aims of +30 ps and none within 15% of the limit.
+The worst paths run from a paging cache's queue state through its port's
+`ready` and the arbiter's grant into the slots at the other end of the
+strip. So the detailed route has not been started: the next change takes
+`ready` from a flop, or gives the slots their grant a cycle later, and the
+stage repairs slew once more on the second route.
+
+No layout of the changed RTL has been routed yet, and no sign-off has run
+on it. The figures in the table above are those of release 1.0 unless a
+row names run r24.
+
 ## RTL freeze
 
 The RTL was frozen at commit 2b7a003 with a die of 97.74 x 390.96 um and a
-core of 95.58 x 382.32 um. It was changed once since, at commit aeefa59,
-for the slot output chains, whose reason is the congestion of the first
-pass (records r19, r20 and r20_centre_band_probes). The function and every
-cycle count are unchanged, and the outline stays frozen: the chained RTL
-fills it to 52.10% at the start. An RTL change needs a reason from a
+core of 95.58 x 382.32 um. It was changed since at commit aeefa59, for the
+slot output chains, whose reason is the congestion of the first pass
+(records r19, r20 and r20_centre_band_probes), at commit 9d99846 for the
+paging-cache start table (bench run `leaf_reads`), and at commit bfdce4b
+for the setup misses of release 1.0 (runs/r24_rtl_at_cause.rst), where the
+paging-cache and restart lookup ports gained a cycle of choice. The
+outline stays frozen: the changed RTL fills it to 52.73% at the start. An RTL change needs a reason from a
 report, a review finding or a failing test, recorded with it. The floorplan
 check holds the frozen outline, and the locked limits hold its area and
 aspect.
@@ -152,9 +195,10 @@ Open:
   (-47.9 ps in the stage's own reading, runs/r23_fix_reroute.rst). A
   second round of clock trials reached -19.0 ps in a probe that is not in
   the flow (runs/r23_vt_swap.rst). What is left needs a larger driver or a
-  buffer, that is, a routing change. The cause
-  in the RTL stays as it was: a slot's request crosses the strip to the
-  arbiter and comes back along the chain in one cycle.
+  buffer, that is, a routing change. The cause in the RTL, a slot's
+  request crossing the strip to the arbiter and coming back along the
+  chain in one cycle, was changed at commit bfdce4b for release 1.1 (see
+  Toward release 1.1), whose layout is not routed yet.
 - Slew: 13 pins over 320 ps at SS and 7 at TT and FF, on five nets. Four
   are driven by cells at their largest drive or already SLVT (`_47765_`,
   `_31340_`, `_49984_`), and the scan enable net `net8030` of the
