@@ -425,3 +425,13 @@ asked for, except where the row says otherwise, and the plan now states it.
      - low
      - Stated: 16-cycle memory, with and without the stage
      - Plan text
+   * - DR-38
+     - The global route of the changed RTL failed by 65.5 ps on the grant
+       from a paging cache's ``ready``, which was logic of the probe read,
+       into slots at the far end of the strip (record r24_global_route)
+     - medium
+     - Two-entry probe queue, so ``ready`` comes from the queue's flop. The
+       queue reads one probe at a time, in order, under the same hold.
+       This row comes from a run, not from a reader of the plan
+     - bench ``choice_stage``, ``invalidate`` and ``storm``; ``workload``
+       and ``large_pages`` intervals unchanged (5.24 and 5.30)

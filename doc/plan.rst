@@ -370,6 +370,15 @@ ports. The round-robin priority moves on a take, never on a choice alone.
 Reset clears the choice. The restart key waits in ``u_request_intake``
 for its issue, which the invalidation hold still gates as before.
 
+A port's ``ready`` must come from flops, because the grant that it
+qualifies runs to slots at the far end of the strip. The fill ports' is
+the idle state of the fill sequence. Each paging cache's probe queue holds
+two probes, so its ``ready`` is the queue's own flop and not the compare,
+retry and hold logic of the probe read (on the first global route of the
+changed RTL that logic, at one corner, failed by 65.5 ps into the slots at
+the other, runs/r24_global_route.rst). The queue still reads one probe at
+a time in order, under the same hold, so what a probe reads is unchanged.
+
 With the stage and the changes below, the bench's workload (16-cycle
 memory) measured 5.24 cycles between completions at 12 slots (62.9 against
 64) and the large-page workload 5.30 (63.6). With the choice direct and the

@@ -150,7 +150,6 @@ module paging_cache
     logic [SLOT_BITS-1:0]  retry_slot;
     key_t                  retry_key;
     logic                  probe_read;
-    logic                  queue_load;
     logic                  fill_port;
 
     // A probe whose compare may miss below level 4 keeps the queue from
@@ -160,32 +159,24 @@ module paging_cache
 
     assign compare_may_retry = compare_valid & (compare_key.level != 3'd4);
 
-    // The slot chain selects the probe fields by the arbiter's choice, and
-    // the arbiter takes a request when the queue is ready, so queue_load
-    // never enters the chain.
     assign probe_read = (retry_valid | (queued_valid & ~compare_may_retry)) & ~fill_port & ~hold;
     assign queue_read = probe_read & ~retry_valid;
-    assign probe_ready = ~queued_valid | queue_read;
-    assign queue_load = probe_take;
 
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            queued_valid <= 1'b0;
-        end else if (queue_load) begin
-            queued_valid <= 1'b1;
-        end else if (queue_read) begin
-            queued_valid <= 1'b0;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (queue_load) begin
-            queued_slot <= probe_slot;
-            queued_key.did <= probe_did;
-            queued_key.pasid <= probe_pasid;
-            queued_key.address <= probe_address;
-        end
-    end
+    // The queue holds two probes, so the port's ready comes from a flop. The
+    // grant to a slot at the far end of the strip then never waits for the
+    // compare, retry and hold logic of the read.
+    input_buffer #(
+        .WIDTH (SLOT_BITS + $bits(probe_t))
+    ) u_probe_queue (
+        .clk        (clk),
+        .reset      (reset),
+        .in_valid   (probe_take),
+        .in_data    ({probe_slot, probe_did, probe_pasid, probe_address}),
+        .ready      (probe_ready),
+        .head_valid (queued_valid),
+        .head_data  ({queued_slot, queued_key}),
+        .pop        (queue_read)
+    );
 
     // START LEVEL
     // A probe starts at the lowest level that a fill has written for its

@@ -178,6 +178,23 @@ Verification of the changed RTL
    * - Four-state check and unit checks
      - pass
 
+Two-entry probe queue
+---------------------
+
+The first global route of p4 (runs/r24_global_route.rst) failed by 65.5 ps
+on the grant from a paging cache's ``ready``, which was logic of the probe
+read (compare, retry and hold) at one corner, into slots at the other end.
+Each paging cache's probe queue now holds two probes in the project's
+two-entry ``input_buffer``, whose ready is its own flop. On the RTL with
+this change:
+
+- bench 16 of 16, intervals 5.24 and 5.30 as before the change;
+- mutants 30 of 30 and 16 of 20, survivors 91, 101, 110 and 111 (the
+  README argues each equivalent); coverage 99.3% of lines and 98.1% of
+  branches (1,336 of 1,345 and 604 of 616).
+
+Its placement is probe p6 (runs.csv).
+
 What was not checked
 --------------------
 

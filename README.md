@@ -42,7 +42,7 @@ in signoff/pending with their figures and causes.
 |---|---|---|---|
 | Testbench, twelve runs on the RTL | all pass | 12 of 12 (sign-off `bench` 16 of 16) on the RTL of bfdce4b | `signoff run --only design,bench`, run r24 |
 | Testbench on the synthesized and final netlists | all pass | `gatesim` 24 of 24 | whole `make signoff` on r23 after the Vt swap stage |
-| Mutants caught, all and control | 85% and 70% | 30 of 30 (100%) and 16 of 20 (80%) on the RTL of bfdce4b; survivors 91, 97, 101 and 110 (see Open) | `signoff run --only coverage,mutants`, run r24 |
+| Mutants caught, all and control | 85% and 70% | 30 of 30 (100%) and 16 of 20 (80%) on the head's RTL (and on bfdce4b); survivors 91, 101, 110 and 111 argued equivalent (see Open) | `signoff run --only coverage,mutants`, run r24 |
 | Coverage of lines and branches | 90% | 99.3% and 98.1% on the RTL of bfdce4b | `signoff run --only coverage,mutants`, run r24 |
 | Translation interval times walk slots | at most 64 | 5.24 x 12 = 62.9 (large pages 5.30) on the RTL of bfdce4b; release 1.0: 5.10 x 12 = 61.2 (5.15) | `signoff run --only design,bench`, run r24 |
 | Cells (estimate) | about 50,000 | 82,709 after synthesis, 90,636 placed, 93,278 after the tree, 93,554 at global route, 95,426 after the skew and ECO stages, at 12 slots, the allowed count nearest the estimate | run r23 |
@@ -227,13 +227,27 @@ Open:
 - The hand-off views are built and checked from the final database of r23
   (`make views`, `make check-views`: every item passed); doc/integration.rst
   gives their figures.
-- Survivor 31 of the draw on 9d99846 (a slot that leaves its second-level
-  probe wait without draining the probe result, in slot 8) is caught by the
-  invalidate run, whose climbing-probe case now runs in every slot.
-  Survivors 103, 111 and 112 are argued equivalent from the RTL. This is an
-  argument and not a proof. With each of them on, the port trace of every
-  run matches the unmutated design's cycle for cycle.
-  - 103, slot 9 keeps `table_writable` from its previous walk when a
+- Control mutants: the draw on the head's RTL leaves survivors 91, 101,
+  110 and 111 (16 of 20 caught, 80%), and the draw on bfdce4b left 91, 97,
+  101 and 110. No test kills them, and each is argued equivalent from the
+  RTL. This is an argument and not a proof. Each was rebuilt by hand in a
+  scratch copy with a monitor (not kept) that hashes every port at every
+  clock edge and flags any read of the mutated register while it differs:
+  the port hashes of all twelve bench runs match the unmutated design's,
+  and no differing value is ever read.
+  - 91, slot 4 keeps `first_exec` through a stale mark. The flag is
+    written at the first-level probe result and at each non-leaf
+    first-level entry, and read only at a first-level entry check and a
+    first-level fill. A restarted walk passes the probe wait again, which
+    rewrites the flag or ends the walk. The bench never marks slot 4 stale
+    in those cycles; a scratch sweep that did (a matching descriptor in
+    every cycle of a cold first-level and nested walk) reached the branch
+    25 times, and the differing value was never read.
+  - 97 (draw on bfdce4b), slot 3 loads `table_pointer` in every cycle of
+    its probe wait. The slot requests nothing in those cycles, and every
+    outcome of the wait writes the pointer before a read, write, fill or
+    completion uses it.
+  - 101, slot 9 keeps `table_writable` from its previous walk when a
     first-level or nested walk has read its PASID entry from memory. A
     nested walk sets the flag again from its first-level probe hit, or from
     the second-level walk of its first table, before any first-level entry
@@ -241,20 +255,20 @@ Open:
     first-level cache, where only a nested walk of the same DID and PASID
     can read it. It is equivalent only while the rule of the Interface
     specification (section Caches) on sharing a DID and PASID holds. A
-    scratch case that breaks the rule ends with fault 0x21 where the design
-    gives 0x19.
-  - 111, slot 7 clears `fill_after_translation` in the cycles of its
+    scratch case that broke the rule on an earlier draw ended with fault
+    0x21 where the design gives 0x19.
+  - 110, slot 7 clears `fill_after_translation` in the cycles of its
     first-level probe wait that carry no result, instead of in the result's
     cycle. A result reaches the slot two cycles after it enters the wait at
     the earliest (three in the south half), and the drain keeps the result
     of an abandoned probe out of any later wait. The flag is read only in
-    the second-level walk that follows the wait, and a walk restarted
-    during the wait passes the wait again first.
-  - 112, slot 11 loads `second_read` while the core reset is asserted. The
+    the second-level walk that follows the wait.
+  - 111, slot 11 loads `second_read` while the core reset is asserted. The
     reset leaves the slot idle, and every walk writes the flag at its
     second-level probe result before an entry check or a fill reads it.
-  Survivors 91, 98 and 104 of the draw before the slot chains were argued
-  equivalent from the RTL and watched with a scratch monitor.
+  Earlier draws' survivors (103, 111 and 112 on 9d99846; 91, 98 and 104
+  before the slot chains) were the same kinds of mutant, argued the same
+  way.
 - The four-state check reads the RTL through Yosys, because Icarus cannot
   compile some of its constructs.
 
