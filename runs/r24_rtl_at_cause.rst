@@ -113,6 +113,13 @@ Each probe ran synthesis to the placed stage at 4 threads.
      - 1, -9.2 ps
      - 0
      - 47, -53.4 ps
+   * - p6 (two-entry probe queues, commit 0d35450)
+     - -34.5 ps
+     - -0.28 ns
+     - 19
+     - 10, -34.5 ps
+     - 0
+     - 9, -24.2 ps
 
 Slot outputs are the groups that start in a walk slot, and the result bus
 the groups from ``context_result_valid``, ``phase`` or ``u_entry_fill`` into
@@ -193,7 +200,9 @@ this change:
   README argues each equivalent); coverage 99.3% of lines and 98.1% of
   branches (1,336 of 1,345 and 604 of 616).
 
-Its placement is probe p6 (runs.csv).
+Its placement (probe p6, the RTL and flow of commit 0d35450) reads
+-34.5 ps (TNS 0.28 ns, 19 endpoints), with 48.0% at the worst cut and the
+floorplan check at 25 of 25.
 
 What was not checked
 --------------------

@@ -51,7 +51,7 @@ in signoff/pending with their figures and causes.
 | Utilization at start | 53% | 52.21% of the frozen 95.58 x 382.32 um core, 4:1 | floorplan check, run r23 |
 | Frozen outline and the other locked goals | die 38,200 to 38,225 um2, height over width 3.99 to 4.01 | 38,212 um2 and 4.00; `goals` 5 of 5 | whole `make signoff` on r23 after the Vt swap stage |
 | Nets across the slot region, every 20 um | at most half the free vertical tracks | 49.9% at 160 um on the placed database (50.3% in r22, 82% in r20) | `make check-cuts`, run r23 |
-| Placed setup WNS at SS, func, ideal clocks | -59 ps or better | -53.4 ps, TNS -0.79 ns, 48 endpoints (release 1.0, r23: -194.2 ps, TNS -67.6 ns) | run r24 (probe p4), runs/r24_rtl_at_cause.rst |
+| Placed setup WNS at SS, func, ideal clocks | -59 ps or better | -34.5 ps, TNS -0.28 ns, 19 endpoints (probe p4 of bfdce4b: -53.4 ps; release 1.0, r23: -194.2 ps, TNS -67.6 ns) | run r24 (probe p6, commit 0d35450), runs/r24_rtl_at_cause.rst |
 | Setup and hold after the tree, placement parasitics | -59 ps or better, 0 | setup -201.0 ps (TNS -46.5 ns), hold +8.0 ps (r22 -118.9 ps) | run r23 |
 | Clock tree at SS | about 350 ps insertion, 60 ps skew, 90 ps slew | after the tree: 459 to 530 ps (mean 502), 52.9 ps worst register skew, 84.6 ps worst tree pin slew (`make check-clock`); final database after the Vt swap stage with its extracted parasitics: 457 to 563 ps (mean 511), 80.8 ps worst register skew with 15 of 21,398 register pairs over 60 ps, port registers within 53.4 ps of the mean, clock-gate enables +33.7 ps, 82.8 ps worst tree pin slew (`make check-clock-final`) | run r23 |
 | Global route overflow | 0 at the platform's reserve | 7 tracks (5 in r22, 16,647 in r19) | run r23 |
@@ -106,7 +106,8 @@ and restart lookup ports register their choice, the lookup result bus
 starts from a register, and the read path looks its beats up as they
 arrive. Placed with ideal clocks, the changed RTL reads -53.4 ps (TNS
 0.79 ns, 48 endpoints) against -194.2 ps on r23, within the 5% of the
-period that the RTL must meet there. The bench passes with 5.24 cycles
+period that the RTL must meet there, and -34.5 ps (19 endpoints) once the
+paging caches' probe queues took two entries (commit 0d35450). The bench passes with 5.24 cycles
 between completions at 12 slots (62.9 against 64).
 
 The wire RC that repair uses was set from a correlation of estimates with
@@ -145,8 +146,10 @@ slot output chains, whose reason is the congestion of the first pass
 (records r19, r20 and r20_centre_band_probes), at commit 9d99846 for the
 paging-cache start table (bench run `leaf_reads`), and at commit bfdce4b
 for the setup misses of release 1.0 (runs/r24_rtl_at_cause.rst), where the
-paging-cache and restart lookup ports gained a cycle of choice. The
-outline stays frozen: the changed RTL fills it to 52.73% at the start. An RTL change needs a reason from a
+paging-cache and restart lookup ports gained a cycle of choice, and at
+commit 0d35450 for the grant path that the first global route of the
+changed RTL showed. The outline stays frozen: the RTL of 0d35450 fills it
+to 52.97% at the start. An RTL change needs a reason from a
 report, a review finding or a failing test, recorded with it. The floorplan
 check holds the frozen outline, and the locked limits hold its area and
 aspect.
