@@ -126,6 +126,20 @@ The r24 tree's report lines:
    report_clock_tree ports        clk  worst -27.4 ps at page_ready$_SDFF_PP0_/CLK, 0 of 1297 over 58.8 ps
    report_clock_tree slew         worst 85.6 ps at clktrunk_0/A, 0 of 13655 pins over 90 ps
 
+On the placement of commit 0d35450 (two-entry probe queues, probe p6) the
+same stage read:
+
+.. code-block:: text
+
+   report_clock_tree insertion    clk  11551 registers, min 337.0 mean 361.0 max 384.2 ps, spread 47.2 ps
+   report_clock_tree skew         worst 36.2 ps over 22083 register paths, 0 over 60 ps
+   report_clock_tree skew         with OCV and CRPR worst 100.9 ps, 7998 over 60 ps
+   report_clock_tree ports        clk  worst +23.2 ps at page_write_data[110]$_DFFE_PP_/CLK, 0 of 1297 over 58.8 ps
+   report_clock_tree slew         worst 85.6 ps at clktrunk_0/A, 0 of 14002 pins over 90 ps
+
+with setup after the tree at -15.2 ps (TNS 0.03 ns), hold +2.1 ps, 95,098
+cells and SLVT 2.2%.
+
 What is left
 ------------
 

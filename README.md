@@ -119,20 +119,21 @@ Placement repair stays on the platform's RC, because repair on 1.10 times
 it placed worse at either reading (probe p5 of runs/r24_rtl_at_cause.rst).
 
 The clock tree is now LVT throughout, with a shorter trunk and four tree
-levels (runs/r24_clock_tree.rst). On the placement of the changed RTL its
-mean insertion delay at SS is 366 ps (502 ps on r23), register skew 39.1 ps
-(102.0 ps with OCV and CRPR), port registers within 27.4 ps of the mean,
-and setup after the tree reads -48.9 ps (TNS 0.58 ns; r23 -201.0 ps and
-46.5 ns), hold +9.2 ps.
+levels (runs/r24_clock_tree.rst). On the placement of the RTL of 0d35450
+its mean insertion delay at SS is 361 ps (502 ps on r23), register skew
+36.2 ps (100.9 ps with OCV and CRPR), port registers within 23.2 ps of
+the mean, and setup after the tree reads -15.2 ps (TNS 0.03 ns; r23
+-201.0 ps and 46.5 ns), hold +2.1 ps.
 
-At global route (runs/r24_global_route.rst) the layout has no overflow, but
-setup reads -65.5 ps on the calibrated estimates and 8 pins are over the
-slew limit, against the aims of +30 ps and none within 15% of the limit.
-The worst paths run from a paging cache's queue state through its port's
-`ready` and the arbiter's grant into the slots at the other end of the
-strip. So the detailed route has not been started: the next change takes
-`ready` from a flop, or gives the slots their grant a cycle later, and the
-stage repairs slew once more on the second route.
+At global route on the RTL of bfdce4b (runs/r24_global_route.rst) the
+layout had no overflow, but setup read -65.5 ps on the calibrated estimates
+and 8 pins were over the slew limit, against the aims of +30 ps and none
+within 15% of the limit. The worst paths ran from a paging cache's queue
+state through its port's `ready` and the arbiter's grant into the slots at
+the other end of the strip, so the probe queues took two entries and
+their `ready` now comes from a flop (commit 0d35450). The detailed route
+has not been started: the global route must first meet its aims, and the
+stage must repair slew once more on its second route.
 
 No layout of the changed RTL has been routed yet, and no sign-off has run
 on it. The figures in the table above are those of release 1.0 unless a
