@@ -94,6 +94,12 @@ The slew pins are in loads of one slot and of the second-level pair's fill
 path, and appeared with the second route. A design repair on the second
 route's estimates, before the detailed route, is the plain fix.
 
+With two-entry probe queues (commit 0d35450, probe p6) the same stage
+reached -14.6 ps on the first route and read -37.1 ps (TNS 0.16 ns) on the
+second, with hold +7.7 ps and overflow in 2 routing cells, against -65.5 ps
+and 1.98 ns on p4. The aims are still not met, and the detailed route was
+not started.
+
 What was not checked
 --------------------
 

@@ -38,3 +38,4 @@ r24,bfdce4b,cts (probe p4),-0.0489,-0.584,0.0092,,,,94559,"LVT tree with a short
 r24,cb5093e,groute (probe p4),-0.0655,-1.976,0.0041,0,,20951,96293,"global route stage at 8 threads on the p4 tree with estimates at 1.15 times the layer RC and margins (setup 30 ps, slew 15%, cap 10%, hold 12 ps): repair reached +12.4 ps on the first route, the second route read -65.5 ps (grant path from a paging cache ready into the far slots); 8 slew pins over 320 ps; no overflow; detailed route not started (runs/r24_global_route.rst)"
 r24,0d35450,placed (probe p6),-0.0345,-0.285,,,,20316,92606,"two-entry probe queues in the paging caches (port ready from a flop); 19 failing endpoints, worst a slot probe request into another slot through the grant (-34.5 ps); cut report worst 48.0%; floorplan check 25 of 25; SLVT 2.1% placed"
 r24,2e677bb,cts (probe p6),-0.0152,-0.032,0.0021,,,,95098,"tree stage on the p6 placement (RTL of 0d35450): insertion 337 to 384 ps (mean 361), 36.2 ps worst register skew, 100.9 ps with OCV and CRPR, ports within 23.2 ps, 85.6 ps worst tree pin slew; SLVT 2.2%"
+r24,e829a2b,groute (probe p6),-0.0371,-0.157,0.0077,2,,,,"global route stage on the p6 tree (RTL of 0d35450) at 8 threads, layer RC x1.15 and the margins: repair reached -14.6 ps on the first route, the second route read -37.1 ps (TNS 0.16 ns; p4 -65.5 ps, 1.98 ns), hold +7.7 ps, overflow in 2 routing cells; aims not met, detailed route not started"
