@@ -212,8 +212,10 @@ limit of 64.
 Slot outputs
 ------------
 
-Every slot presents a lookup key, a memory request, two paging-cache
-requests and a completion, and each destination takes one slot at a time.
+Every slot presents a lookup key, a restart lookup key, a read, a write,
+probe and fill requests to both paging caches and a completion, and each
+arbitrated destination takes one slot at a time. The context and PASID
+fill takes the slot of the returning beat.
 In the first pass each destination selected among the slots with an AND-OR
 mux of its own, so every slot's output buses ran to every destination. The
 paging-cache pairs sit at opposite ends of the strip, so every slot's
@@ -273,7 +275,7 @@ into a tree that would bring the buses back.
      - 52
      - two halves into the middle
    * - AW and W
-     - write arbiter of ``u_axi_master``
+     - write arbiter of ``u_axi_master``, registered
      - address, entry
      - 113
      - two halves into the middle
@@ -345,30 +347,42 @@ arbiter. The destination tells the arbiter that it can load (``ready``) and
 the arbiter returns ``take``, so a slot's grant never waits for a round
 trip to the destination.
 
-The four paging-cache ports and the restart lookup port also register the
-choice. The arbiter chooses, among the requests that it does not take in
-this cycle, the slot for the next cycle, and the chain then starts from a
-flop beside the slot. The rules of the stage are:
+The four paging-cache ports, the restart lookup port and the AW and W port
+also register the choice. The arbiter chooses, among the requests that it
+does not take in this cycle, the slot for the next cycle, and the chain then
+starts from the arbiter's choice flops. There is one copy of the choice, on
+the ungated core clock, and both the chain and the destination read it. The
+rules of the stage are:
 
 - The stage holds the arbiter's one-hot choice, never the bus part-way
   along the chain. The slot holds its fields until its request is taken.
 - A request is taken only while the chosen slot still asserts it. A stale
-  mark drops the slot's probe or fill request, so a choice that points at
-  it is not taken and costs one cycle. A stale slot asks for a lookup
+  mark drops the slot's probe, fill or write request that is not yet
+  taken, so a choice that points at it is not taken and costs one cycle.
+  A write taken in the cycle of the mark is issued, and the stale slot
+  waits for its B response, which it ignores, before it restarts, as it
+  does for a read. A stale slot asks for a lookup
   anyway, with the same key. The handshake between a slot and its
   destination is the same as without the stage, so what is in flight after
   a take is killed by a stale mark exactly as before.
-- Reads, writes and completions keep a direct choice. A common translation
-  uses five chained steps (two probes, two reads and the completion), and
-  the product of interval and slots allows two more cycles, not five.
-  Paging-cache fills and restart lookups are not part of a common
-  translation.
+- Reads and completions keep a direct choice. A common translation uses
+  five chained steps (two probes, two reads and the completion), and the
+  product of interval and slots allows two more cycles, not five.
+  Paging-cache fills, restart lookups and Accessed and Dirty writes are
+  not part of a common translation.
 
-A request therefore waits at least one cycle from the cycle it rises to
-its take on these five ports, and none on the AR, AW and W and completion
-ports. The round-robin priority moves on a take, never on a choice alone.
-Reset clears the choice. The restart key waits in ``u_request_intake``
-for its issue, which the invalidation hold still gates as before.
+A request therefore waits at least one cycle from the cycle it rises to its
+take on these six ports, and none on the AR and completion ports. The round-
+robin priority moves on a take, never on a choice alone. The core reset
+clears the choice. The restart key waits in ``u_request_intake`` for its
+issue, which the invalidation hold still gates as before.
+
+The AW and W port took the stage after the global route of the RTL of
+0d35450, where a slot's request ran to the write arbiter at mid-height, the
+choice back to slot 0 and the chain along six slots into the W register,
+about 1,010 ps of path that missed by 12.8 ps (runs/r24_global_route.rst).
+From the choice flop the same chain is about 240 ps shorter. An Accessed
+or Dirty write now waits one cycle more for its port.
 
 A port's ``ready`` must come from flops, because the grant that it
 qualifies runs to slots at the far end of the strip. The fill ports' is
@@ -379,8 +393,8 @@ changed RTL that logic, at one corner, failed by 65.5 ps into the slots at
 the other, runs/r24_global_route.rst). The queue still reads one probe at
 a time in order, under the same hold, so what a probe reads is unchanged.
 
-With the stage and the changes below, the bench's workload (16-cycle
-memory) measured 5.24 cycles between completions at 12 slots (62.9 against
+With the stage (the AW and W port's included) and the changes below, the
+bench's workload (16-cycle memory) measured 5.24 cycles between completions at 12 slots (62.9 against
 64) and the large-page workload 5.30 (63.6). With the choice direct and the
 changes below, they measured 5.10 and 5.15, as before.
 

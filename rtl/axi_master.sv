@@ -264,6 +264,9 @@ module axi_master
     // AW AND W ARBITER
     // The status write goes first, then the page request writer, then the
     // slots. Address and data are pushed together, so W never waits for AW.
+    // The slot choice is registered, since the chain that it selects ends in
+    // the W register at the east edge. Writes are not part of a common
+    // translation, so the extra cycle costs no throughput.
     logic [SLOT_BITS-1:0]  write_slot;
     logic                  aw_can_push;
     logic                  w_can_push;
@@ -274,7 +277,9 @@ module axi_master
     logic [287:0]          w_push_data;
     logic [1:0]            slot_lane;
 
-    slot_arbiter u_write_arbiter (
+    slot_arbiter #(
+        .REGISTERED (1'b1)
+    ) u_write_arbiter (
         .clk     (clk),
         .reset   (reset),
         .request (write_request),
