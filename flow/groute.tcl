@@ -47,32 +47,60 @@ report_worst_slack -min
 # REPAIR
 # Sign-off found 9,765 pins over the 320 ps slew limit at SS on the routed
 # r19 layout, which had no repair after the tree. Repair works on the global
-# route parasitics without rerouting as it goes (with incremental rerouting
-# it made no progress in 20 minutes), and the route is then made again with
-# its buffers. Setup and hold are repaired on the same parasitics, setup
-# with scan_en held low and hold at SS and FF with scan_en free.
+# route parasitics, and the route is then made again with its buffers.
+# Setup and hold are repaired on the same parasitics, setup with scan_en
+# held low and hold at SS and FF with scan_en free.
 # The margins cover what the detailed route moves. On r23 it moved single
 # endpoints by a deviation of 21.1 ps against these estimates, 27.6 ps at
 # the 5th percentile of the failing ones, so setup keeps 30 ps. Slew keeps
 # 15% below the limit and capacitance 10%.
-repair_design -slew_margin 15 -cap_margin 10 -verbose
-global_connect
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 30 -repair_tns 50 -max_passes 10 -verbose
-unset_case_analysis [get_ports scan_en]
-unset_dont_use $hold_buffers
+# Hold buffers placed on earlier parasitics can sit on a path that now
+# fails setup, ahead of a branch whose hold they no longer need (on probe p6
+# two such HB4xp67 of 125 to 135 ps, each before a branch with 48 ps of hold
+# slack). They are removed after the setup repair, and hold repair, which
+# inserts no buffer that breaks setup, places what is still needed.
 source flow/hold.tcl
-repair_hold_rounds 12
-set_dont_use $hold_buffers
-global_connect
-detailed_placement
-check_placement -verbose
+proc repair_on_route {} {
+    repair_design -slew_margin 15 -cap_margin 10 -verbose
+    global_connect
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -setup_margin 30 -repair_tns 50 -max_passes 10 -verbose
+    unset_case_analysis [get_ports scan_en]
+    remove_setup_hold_buffers 30
+    estimate_parasitics -global_routing
+    unset_dont_use $::hold_buffers
+    repair_hold_rounds 12
+    set_dont_use $::hold_buffers
+    global_connect
+    detailed_placement
+    check_placement -verbose
+}
 
-# SECOND ROUTE
-# Overflow left after it is counted from the report and printed, and the
-# map of the report goes to the run records.
-global_route -congestion_iterations 5 -verbose -allow_congestion \
-    -congestion_report_file $out/reports/congestion.rpt
+# Each route after a repair took about 36 ps from the endpoints that the
+# repair had mended, because the repair's own reroutes of the nets it
+# changes are short of what a whole route gives them. On probe p6 the
+# second route read -37.1 ps after repair to -14.6 ps, and the third -6.5 ps
+# after repair to +30.3 ps. So the repair and the route alternate three
+# times, and the nets that change get fewer each time.
+proc route_again {round} {
+    global_route -congestion_iterations 5 -verbose -allow_congestion \
+        -congestion_report_file $::out/reports/congestion.rpt
+    estimate_parasitics -global_routing
+    set_case_analysis 0 [get_ports scan_en]
+    puts [format "groute: route %d: setup %.1f ps, TNS %.3f ns" $round \
+        [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
+    unset_case_analysis [get_ports scan_en]
+    puts [format "groute: route %d: hold %.1f ps" $round [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+
+for {set round 2} {$round <= 4} {incr round} {
+    repair_on_route
+    route_again $round
+}
+
+# CONGESTION
+# Overflow left after the last route is counted from its report and
+# printed, and the map of the report goes to the run records.
 set overflow 0
 if {[file exists $out/reports/congestion.rpt]} {
     set channel [open $out/reports/congestion.rpt]
@@ -80,7 +108,6 @@ if {[file exists $out/reports/congestion.rpt]} {
     close $channel
 }
 puts "groute: $overflow overflowing routing cells"
-estimate_parasitics -global_routing
 
 # REPORTS
 # As in the functional mode, scan_en is held low.

@@ -73,3 +73,28 @@ proc release_setup_loads {} {
     puts [format "hold buffers: %d setup-failing loads, %d moved ahead of their buffer, %d buffers removed" \
         [llength $candidates] [expr {[llength $candidates] - $kept}] $removed]
 }
+
+# HOLD BUFFERS ON SETUP PATHS
+# A hold buffer placed on earlier parasitics can sit on a path that now
+# fails setup, ahead of a branch whose hold it no longer needs. Every one
+# whose output is within the setup margin (ps) is removed, with scan_en held
+# low as in the functional mode, and hold repair runs again after it.
+proc remove_setup_hold_buffers {margin} {
+    set_case_analysis 0 [get_ports scan_en]
+    set buffers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set output [$inst findITerm Y]
+        if {![string match hold* [$inst getName]] || $output eq "NULL" ||
+            [[$output getNet] getSigType] eq "CLOCK"} {
+            continue
+        }
+        if {[get_property [get_pins [$inst getName]/Y] slack_max] < $margin} {
+            lappend buffers [$inst getName]
+        }
+    }
+    unset_case_analysis [get_ports scan_en]
+    if {[llength $buffers]} {
+        remove_buffers [get_cells $buffers]
+    }
+    puts [format "hold buffers: %d on setup paths within %s ps removed" [llength $buffers] $margin]
+}
