@@ -68,7 +68,7 @@ $(OUT)/hash/groute.md5: $(OUT)/7_cts.odb flow/groute.tcl flow/hold.tcl $(FLOW) F
 	$(input_hash)
 $(OUT)/hash/route.md5: $(OUT)/8_groute.odb flow/droute.tcl $(FLOW) FORCE
 	$(input_hash)
-$(OUT)/hash/skew.md5: $(OUT)/9_route.odb flow/skew.tcl $(FLOW) FORCE
+$(OUT)/hash/skew.md5: $(OUT)/9_route.odb flow/skew.tcl flow/extract.tcl $(FLOW) FORCE
 	$(input_hash)
 $(OUT)/hash/eco.md5: $(OUT)/9_skew.odb flow/eco.tcl flow/hold.tcl $(FLOW) FORCE
 	$(input_hash)
@@ -118,6 +118,7 @@ $(OUT)/9_route.odb: $(OUT)/hash/route.md5
 	$(ROUTE_OPENROAD) flow/droute.tcl > $(LOGS)/9_route.log 2>&1 || (tail -60 $(LOGS)/9_route.log; exit 1)
 
 $(OUT)/9_skew.odb: $(OUT)/hash/skew.md5
+	DATABASE=$(OUT)/9_route.odb SPEF=$(OUT)/9_route.spef $(OPENROAD) flow/extract.tcl > $(LOGS)/9_route_extract.log 2>&1 || (tail -60 $(LOGS)/9_route_extract.log; exit 1)
 	$(ROUTE_OPENROAD) flow/skew.tcl > $(LOGS)/9_skew.log 2>&1 || (tail -60 $(LOGS)/9_skew.log; exit 1)
 
 $(OUT)/9_eco.odb: $(OUT)/hash/eco.md5

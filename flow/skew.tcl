@@ -193,10 +193,11 @@ load_corners $out/9_route.odb
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock [join $clock_layers -]
 
-# ASAP7 has one set of extraction rules, which serves both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/9_route.spef
+# The routed database is extracted in a session of its own, because
+# extraction drops the detailed router's patch shapes from the wires, and
+# the database written here must keep them for the ECO stage's route. On
+# r23 the skew stage extracted in the same session and wrote a database in
+# which none of 9,516 sampled wires kept a patch shape.
 read_spef -corner SS $out/9_route.spef
 read_spef -corner FF $out/9_route.spef
 

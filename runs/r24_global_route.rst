@@ -100,6 +100,91 @@ second, with hold +7.7 ps and overflow in 2 routing cells, against -65.5 ps
 and 1.98 ns on p4. The aims are still not met, and the detailed route was
 not started.
 
+Repair on the routes
+--------------------
+
+The worst endpoints of p6 after its second route were of four kinds, 107
+endpoints under the 30 ps margin in all:
+
+.. code-block:: text
+
+   page_ready -> rc_prq_ready                1 endpoint   -37.1 ps
+   axi_wready -> axi_wdata                  35 endpoints  -22.6 ps
+   slot write_request -> axi_wdata          12 endpoints  -12.8 ps
+   invalidation register -> slot            43 endpoints   -9.1 ps
+
+Two of them ran through a hold buffer of the tree stage (``HB4xp67``, 124.4
+and 135.1 ps) ahead of a branch that kept 48.1 and 70.6 ps of hold slack
+at FF with it. The port ready of the page request writer ran from its flop
+at the north end down to the writer's held registers at the south-west and
+back up to its pin, 272 ps of wire. The write chain ran from a slot's
+request to the write arbiter at mid-height, back to slot 0 and along six
+slots into the W register, about 1,010 ps of path.
+
+Two probes on the p6 tree then changed the stage (8 threads each):
+
+- p7g routed only the nets that legalization moved (``global_route
+  -start_incremental`` around ``detailed_placement``). The incremental
+  route read -651.6 ps after the first repair, where the repair had
+  reached -14.6 ps, and the next incremental route stopped with
+  ``[ERROR GRT-0703] No segment was found in the routing that connects to
+  the pin position``. Incremental routing was dropped.
+- p7g2 repaired again on the second route and routed the block a third
+  time, and removed hold buffers on setup paths within the margin before
+  each hold repair. The second route itself was given
+  ``-critical_nets_percentage 10`` and read exactly as p6 did, so that
+  option changed nothing and was dropped too.
+
+.. code-block:: text
+
+   groute p7g2, second route:   tns max -157.00   wns max -37.14
+   [INFO RSZ-0034] Found 46 slew violations.
+   [INFO RSZ-0038] Inserted 82 buffers in 45 nets.
+   final | 0 | 102 | 6 | 0 | 15 | +0.0% | 30.259 | ... | 0 | u_fl_cache.new_way\[55\]$_SDFF_PN0_/D
+   hold buffers: 0 on setup paths within 30 ps removed
+   hold round 1: TNS -34.6 ps to 0.0 ps, worst 12.0 ps
+   groute: 2 overflowing routing cells
+   tns max -9.98   wns max -6.50   worst slack min 10.26
+
+.. list-table:: Global route stage on the p6 tree, SS, functional mode
+   :header-rows: 1
+
+   * - Figure
+     - p6
+     - p7g2
+   * - Setup after the last repair
+     - -14.6 ps
+     - +30.3 ps
+   * - Setup on the last route
+     - -37.1 ps, TNS 0.16 ns
+     - -6.5 ps, TNS 0.01 ns
+   * - Hold on the last route, SS and FF
+     - +7.7 ps
+     - +10.3 ps
+   * - Pins over the slew limit on the last route
+     - 13 (worst 407.0 ps)
+     - 11 (worst 381.9 ps)
+   * - Overflowing routing cells
+     - 2
+     - 2
+
+Every route after a repair took about 36 ps from the endpoints that the
+repair had mended (-14.6 to -37.1 ps, then +30.3 to -6.5 ps), and the
+slew of the nets that it rerouted rose by up to 40%. The repair reroutes
+the nets that it changes on its own as it goes, and those routes are
+shorter than a whole route gives them. The stage now alternates repair and
+route three times, so that fewer nets change each time. Neither probe
+removed a hold buffer at the first repair; at the second, the setup repair
+had already mended those paths. The page ready's path is not among the ten
+worst of the last route (all under +12.3 ps), so the repair on the second
+route mended its buffer tree as well.
+
+The write chain is an RTL path and took a register stage (commit b1a2f43,
+plan section Arbiters and choice stage). The remaining p7g2 misses are
+the write chain (-6.5 ps) and the invalidation engine's state into slot 4's
+request flops (-3.5 ps). The aims of +30 ps and no slew pin within 15% of
+the limit are not met on this probe.
+
 What was not checked
 --------------------
 

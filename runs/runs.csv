@@ -39,3 +39,5 @@ r24,cb5093e,groute (probe p4),-0.0655,-1.976,0.0041,0,,20951,96293,"global route
 r24,0d35450,placed (probe p6),-0.0345,-0.285,,,,20316,92606,"two-entry probe queues in the paging caches (port ready from a flop); 19 failing endpoints, worst a slot probe request into another slot through the grant (-34.5 ps); cut report worst 48.0%; floorplan check 25 of 25; SLVT 2.1% placed"
 r24,2e677bb,cts (probe p6),-0.0152,-0.032,0.0021,,,,95098,"tree stage on the p6 placement (RTL of 0d35450): insertion 337 to 384 ps (mean 361), 36.2 ps worst register skew, 100.9 ps with OCV and CRPR, ports within 23.2 ps, 85.6 ps worst tree pin slew; SLVT 2.2%"
 r24,e829a2b,groute (probe p6),-0.0371,-0.157,0.0077,2,,,,"global route stage on the p6 tree (RTL of 0d35450) at 8 threads, layer RC x1.15 and the margins: repair reached -14.6 ps on the first route, the second route read -37.1 ps (TNS 0.16 ns; p4 -65.5 ps, 1.98 ns), hold +7.7 ps, overflow in 2 routing cells; aims not met, detailed route not started"
+r24,e829a2b,groute (probe p7g),-0.6516,-2331.149,,,,,,"p6 tree with incremental routing of the nets that legalization moved (uncommitted, not kept): read -651.6 ps after the first repair had reached -14.6 ps, and the next incremental route stopped on GRT-0703"
+r24,fb8707a,groute (probe p7g2),-0.0065,-0.010,0.0103,2,,,,"p6 tree (RTL of 0d35450) with repair on the second route, a third route and hold buffers on setup paths removed before hold repair (two rounds; the commit has three): -37.1 ps on the second route, +30.3 ps after its repair, -6.5 ps on the third (write chain; invalidation engine state into slot 4 -3.5 ps); 11 slew pins over 320 ps; 2 overflowing routing cells"
