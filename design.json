@@ -70,7 +70,7 @@
       "+test=storm",
       "+test=page_requests,choice_stage",
       "+test=errors",
-      "+test=dirty",
+      "+test=dirty,write_stale",
       "+test=sets,fill_sets",
       "+test=backpressure,fast_memory",
       "+test=core_reset,apb_reset",

@@ -435,3 +435,74 @@ asked for, except where the row says otherwise, and the plan now states it.
        This row comes from a run, not from a reader of the plan
      - bench ``choice_stage``, ``invalidate`` and ``storm``; ``workload``
        and ``large_pages`` intervals unchanged (5.24 and 5.30)
+
+Review of the registered write choice
+-------------------------------------
+
+The global route of the RTL of 0d35450 missed setup by 12.8 ps on the
+write chain, and the plan registered the AW and W port's choice as well
+(plan, section Arbiters and choice stage). One reading of the changed
+section against the requirements, with cycle-by-cycle cases (a stale mark
+in each cycle around the choice and the take, restarts, the port's ready
+dropping, both resets with a write chosen but not taken, scan, the
+exclusive-write retry, throughput), gave DR-40 to DR-43. All four were
+faults of the text. The RTL already kept the rule that each asked for,
+and the plan now states it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-39
+     - The write chain ran from a slot's request to the write arbiter at
+       mid-height, back to slot 0 and along six slots into the W
+       register, about 1,010 ps, and missed by 12.8 ps at global route
+       (record r24_global_route)
+     - medium
+     - The AW and W port registers its choice. An Accessed or Dirty write
+       waits one cycle more, and no common translation writes. This row
+       comes from a run, not from a reader of the plan
+     - bench ``dirty`` and ``write_stale``; ``workload`` and
+       ``large_pages`` intervals unchanged (5.24 and 5.30)
+   * - DR-40
+     - The plan said that a stale mark drops a probe or fill request and
+       kills what is in flight after a take. Read for a write, a taken
+       write could be dropped from the W buffer (the write channel hangs)
+       or the slot could restart at once and take the old B response as
+       its own
+     - medium
+     - A stale mark drops a write request that is not yet taken. A write
+       taken in the cycle of the mark is issued, and the stale slot waits
+       for its B response, ignores it and then restarts, as for a read
+     - bench ``write_stale``: a matching descriptor swept over every cycle
+       around an exclusive write, with both readies high, AWREADY or
+       WREADY held low, and the AW buffer full, the leaf cleared or
+       remapped before each release and B responses slowed. It failed on
+       a take that ignores the request and on a slot that restarts
+       without waiting for its B response (both planted in scratch copies)
+   * - DR-41
+     - The plan put the choice flop beside the slot without its clock. On
+       the slot's gated clock it would miss a choice or keep an old one,
+       so the chain could carry no fields or two slots' fields ORed
+     - medium
+     - One copy of the choice, in the arbiter on the ungated core clock,
+       read by the chain and the destination alike
+     - bench ``dirty`` and ``write_stale``
+   * - DR-42
+     - The section opened with five slot outputs where its table has nine
+       chains
+     - low
+     - The opening lists every port, and the context and PASID fill is
+       named as selected by the returning beat
+     - Plan text
+   * - DR-43
+     - The intervals did not say whether they were measured with the write
+       port's stage
+     - low
+     - Stated, and measured again on the changed RTL: 5.24 and 5.30
+     - bench ``workload`` and ``large_pages``

@@ -372,10 +372,11 @@ rules of the stage are:
   not part of a common translation.
 
 A request therefore waits at least one cycle from the cycle it rises to its
-take on these six ports, and none on the AR and completion ports. The round-
-robin priority moves on a take, never on a choice alone. The core reset
-clears the choice. The restart key waits in ``u_request_intake`` for its
-issue, which the invalidation hold still gates as before.
+take on these six ports, and none on the AR and completion ports. The
+round-robin priority moves on a take, never on a choice alone. The core
+reset clears the choice and puts slot 0 first in the round-robin priority.
+The restart key waits in ``u_request_intake`` for its issue, which the
+invalidation hold still gates as before.
 
 The AW and W port took the stage after the global route of the RTL of
 0d35450, where a slot's request ran to the write arbiter at mid-height, the

@@ -304,6 +304,7 @@ module iommu_tb;
   int           id_busy[32];
   bit           monitor_valid[32];
   bit [46:0]    monitor_beat[32];
+  bit [255:0]   monitor_data[32];              // beat in memory at the exclusive read
   bit           exclusive_support = 1;
   int           slot_reads;
   bit           ar_held;
@@ -316,6 +317,11 @@ module iommu_tb;
   int           flag_writes;
   int           flag_write_failures;
   bit [4:0]     slot_write_ids[$];             // AW IDs of slot writes in order
+  int           aw_beats;                      // handshakes on AW, W and B
+  int           w_beats;
+  int           b_beats;
+  int           writes_open[32];               // AW handshakes not yet answered on B, by ID
+  int           stray_responses;               // B for an ID with no write open
   bit [31:0]    held_ids;                      // memory holds back reads of these IDs
   bit           held_beats[bit [46:0]];        // and reads of these beats
   int           id_reads[32];
@@ -465,6 +471,19 @@ module iommu_tb;
     last_accepted = cycle;
   endfunction
 
+  // The flag must be in the entry now, or in a version written since the
+  // request was accepted that a later table change replaced.
+  function automatic bit flag_seen(bit [48:0] word, bit [63:0] flag, longint since);
+    if (memory.current.exists(word) && (memory.current[word] & flag) != 0)
+      return 1;
+    if (!memory.history.exists(word))
+      return 0;
+    foreach (memory.history[word][i])
+      if (memory.history[word][i].stamp >= since && (memory.history[word][i].value & flag) != 0)
+        return 1;
+    return 0;
+  endfunction
+
   // A completion must equal the model's walk over the tables at some time inside
   // its window. The window opens at acceptance, or earlier while a table change
   // waits for its invalidation, and never before a covering descriptor that the
@@ -516,10 +535,10 @@ module iommu_tb;
                      completion_text(seen), completion_text(first_expected)));
     end else if (!seen.fault) begin
       foreach (model.accessed_words[i])
-        if (!memory.current[model.accessed_words[i]][5])
+        if (!flag_seen(model.accessed_words[i], FL_A, o.accepted))
           fail($sformatf("Accessed flag not set at %013h after %s", {model.accessed_words[i], 3'b0},
                          request_text(o.request)));
-      if (model.dirty_needed && !memory.current[model.dirty_word][6])
+      if (model.dirty_needed && !flag_seen(model.dirty_word, FL_D, o.accepted))
         fail($sformatf("Dirty flag not set at %013h after %s", {model.dirty_word, 3'b0}, request_text(o.request)));
       iotlb.push_back('{request: o.request, completion: seen});
     end
@@ -860,6 +879,7 @@ module iommu_tb;
     if (r.lock && resp == 2'b01) begin
       monitor_valid[r.id] = 1;
       monitor_beat[r.id] = beat;
+      monitor_data[r.id] = memory.read_beat(beat);
     end
 
     // another agent clears the entry between the plain read and the exclusive read
@@ -938,7 +958,10 @@ module iommu_tb;
       resp = memory.write_error[beat];
       return;
     end
-    exclusive_ok = exclusive_support && monitor_valid[a.id] && monitor_beat[a.id] == beat;
+    // A monitor also breaks when the entry was written behind it, as by a
+    // table change that did not clear it.
+    exclusive_ok = exclusive_support && monitor_valid[a.id] && monitor_beat[a.id] == beat &&
+                   memory.read(address) == monitor_data[a.id][lane*64 +: 64];
     monitor_valid[a.id] = 0;
     if (!exclusive_ok) begin
       flag_write_failures++;
@@ -1112,9 +1135,13 @@ module iommu_tb;
         slot_write_ids.push_back(axi_awid);
       end
       write_addresses.push_back('{id: axi_awid, address: axi_awaddr, lock: axi_awlock});
+      writes_open[axi_awid]++;
+      aw_beats++;
     end
-    if (axi_wvalid && w_ready)
+    if (axi_wvalid && w_ready) begin
       write_data.push_back('{data: axi_wdata, strobe: axi_wstrb});
+      w_beats++;
+    end
     while (write_addresses.size() > 0 && write_data.size() > 0)
       write_paired(write_addresses.pop_front(), write_data.pop_front());
 
@@ -1137,8 +1164,14 @@ module iommu_tb;
     axi_bid = current_response.id;
     axi_bresp = current_response.resp;
     if (presenting_response && axi_bready) begin
+      if (writes_open[current_response.id] == 0) begin
+        stray_responses++;
+        fail($sformatf("B response for ID %0d with no write open", current_response.id));
+      end else
+        writes_open[current_response.id]--;
       response_taken(current_response);
       presenting_response = 0;
+      b_beats++;
     end
   endfunction
 
@@ -1165,6 +1198,7 @@ module iommu_tb;
     for (int i = 0; i < 32; i++) begin
       id_busy[i] = 0;
       monitor_valid[i] = 0;
+      writes_open[i] = 0;
     end
     done_due.delete();
     inv_records.delete();
@@ -3482,7 +3516,10 @@ module iommu_tb;
                      FAULT_SL_TABLE_WRITE);
       free_slots();
     end
-    slot_write_order();
+    slot_write_order(0);
+    slot_write_order(1);
+    slot_write_return(0);
+    slot_write_return(1);
     note($sformatf("%0d flag writes, %0d failed exclusive writes", flag_writes, flag_write_failures));
   endtask
 
@@ -3491,29 +3528,33 @@ module iommu_tb;
   // two writes fill the AW buffer, and slot 1 is kept at its leaf read until
   // they have, so that it waits beside slots above the last buffered one.
   // After AWREADY rises, the waiting slots must be granted round-robin,
-  // each after the previous grant in slot order.
-  task automatic slot_write_order();
+  // each after the previous grant in slot order. The spaced variant keeps
+  // AWREADY low in most cycles, so the arbiter sees cycles without a take
+  // between grants and must still resume after the last granted slot.
+  task automatic slot_write_order(bit spaced);
     domain_t   d;
     bit [51:0] held;
-    bit        waiting[32];
     longint    start;
     int        index;
+    int        percent_before = ready_percent;
+    int        region = 5 + int'(spaced);
+    string     label = spaced ? "spaced write order" : "write order";
     set_stamp();
-    d = make_domain(new_sid(), 20'h1, 1, 16'h0078);
-    map(d, path(5, 1, 1, 200));
-    expect_outcome("write order, caches warmed", domain_request(d, path(5, 1, 1, 200)), 0);
+    d = make_domain(new_sid(), 20'h1, 1, 16'h0078 + 16'(spaced));
+    map(d, path(region, 1, 1, 200));
+    expect_outcome({label, ", caches warmed"}, domain_request(d, path(region, 1, 1, 200)), 0);
 
     // leaves with A clear, each in a beat of its own
     for (int k = 0; k < slots; k++)
-      map(d, path(5, 1, 1, 4 * k), 0, 0, FL_RW | FL_US);
-    held = leaf_entry(d, path(5, 1, 1, 4), 1);
+      map(d, path(region, 1, 1, 4 * k), 0, 0, FL_RW | FL_US);
+    held = leaf_entry(d, path(region, 1, 1, 4), 1);
     held_beats[held[51:5]] = 1;
     aw_mode = MODE_HOLD;
     break_all_monitors();
     slot_write_ids.delete();
     index = taken_count;
     for (int k = 0; k < slots; k++)
-      send(domain_request(d, path(5, 1, 1, 4 * k)));
+      send(domain_request(d, path(region, 1, 1, 4 * k)));
 
     // every exclusive read but slot 1's returns, then slot 1's
     start = cycle;
@@ -3526,28 +3567,133 @@ module iommu_tb;
       @(posedge clk);
     wait_cycles(10);
     if (cycle - start >= 3000)
-      fail("write order: not every slot reached its exclusive write");
-    aw_mode = MODE_ALWAYS;
+      fail($sformatf("%s: not every slot reached its exclusive write", label));
+
+    // AWREADY high in about one cycle in three
+    if (spaced) begin
+      ready_percent = 30;
+      aw_mode = MODE_RANDOM;
+    end else
+      aw_mode = MODE_ALWAYS;
     wait_taken(index + slots);
+    aw_mode = MODE_ALWAYS;
+    ready_percent = percent_before;
+    note($sformatf("%s: slot writes %p", label, slot_write_ids));
 
     if (slot_write_ids.size() != slots) begin
-      fail($sformatf("write order: %0d slot writes, expected %0d", slot_write_ids.size(), slots));
+      fail($sformatf("%s: %0d slot writes, expected %0d", label, slot_write_ids.size(), slots));
       return;
     end
     if (slot_write_ids[0] == 1 || slot_write_ids[1] == 1)
-      fail("write order: slot 1 wrote before the AW buffer was full, so the case did not form");
-    for (int i = 2; i < slots; i++)
+      fail($sformatf("%s: slot 1 wrote before the AW buffer was full, so the case did not form", label));
+    check_write_order(label, 2);
+  endtask
+
+  // Slot writes from index first on must each go to the next waiting slot
+  // after the previous grant.
+  function automatic void check_write_order(string label, int first);
+    bit waiting[32];
+    for (int i = first; i < slot_write_ids.size(); i++)
       waiting[slot_write_ids[i]] = 1;
-    for (int i = 2; i < slots; i++) begin
+    for (int i = first; i < slot_write_ids.size(); i++) begin
       int expected = -1;
       for (int step = 1; step <= slots && expected < 0; step++)
         if (waiting[(slot_write_ids[i - 1] + step) % slots])
           expected = (slot_write_ids[i - 1] + step) % slots;
       if (slot_write_ids[i] != expected)
-        fail($sformatf("write order: slot %0d wrote after slot %0d while slot %0d was waiting, order %p",
+        fail($sformatf("%s: slot %0d wrote after slot %0d while slot %0d was waiting, order %p", label,
                        slot_write_ids[i], slot_write_ids[i - 1], expected, slot_write_ids));
       waiting[slot_write_ids[i]] = 0;
     end
+  endfunction
+
+  // Slot 0 needs two Accessed updates, at level 2 and at its leaf, and the
+  // other slots one each. Its first write goes out alone, so the round-robin
+  // pointer has passed slot 0 when the others fill the AW buffer with AWREADY
+  // low. Slot 0 then asks again and is held in cycles without a take, and it
+  // must be granted only after the waiting slots above the last grant.
+  task automatic slot_write_return(bit spaced);
+    domain_t   d;
+    bit [51:0] leaf;
+    bit        formed;
+    longint    start;
+    int        index;
+    int        percent_before = ready_percent;
+    int        region = 7 + int'(spaced);
+    string     label = spaced ? "spaced write return" : "write return";
+    set_stamp();
+    d = make_domain(new_sid(), 20'h1, 1, 16'h007A + 16'(spaced));
+    map(d, path(region, 1, 1, 200));
+    expect_outcome({label, ", caches warmed"}, domain_request(d, path(region, 1, 1, 200)), 0);
+
+    // A clear in slot 0's level-2 entry and in every leaf
+    map(d, path(region, 1, 2, 0), 0, 0, FL_RW | FL_US);
+    tables.update(leaf_entry(d, path(region, 1, 2, 0), 2), 0, FL_A);
+    for (int k = 1; k < slots; k++)
+      map(d, path(region, 1, 1, 4 * k), 0, 0, FL_RW | FL_US);
+    leaf = leaf_entry(d, path(region, 1, 2, 0), 1);
+    held_beats[leaf[51:5]] = 1;
+    aw_mode = MODE_ALWAYS;
+    break_all_monitors();
+    slot_write_ids.delete();
+    index = taken_count;
+
+    // first update of slot 0
+    send(domain_request(d, path(region, 1, 2, 0)));
+    wait_read_issued(leaf[51:5], 0);
+    if (slot_write_ids.size() != 1 || slot_write_ids[0] != 0)
+      fail($sformatf("%s: slot writes %p before slot 0 reached its leaf, expected only slot 0", label,
+                     slot_write_ids));
+
+    // the other slots fill the AW buffer and wait
+    aw_mode = MODE_HOLD;
+    start = cycle;
+    for (int k = 1; k < slots; k++)
+      send(domain_request(d, path(region, 1, 1, 4 * k)));
+    for (int k = 1; k < slots; k++)
+      while (!monitor_valid[k] && cycle - start < 3000)
+        @(posedge clk);
+    wait_cycles(10);
+
+    // second update of slot 0, held with no take
+    held_beats.delete(leaf[51:5]);
+    while (!monitor_valid[0] && cycle - start < 3000)
+      @(posedge clk);
+    wait_cycles(20);
+    formed = slot_write_ids.size() == 1;
+    for (int k = 0; k < slots; k++)
+      formed &= monitor_valid[k];
+    if (!formed)
+      fail($sformatf("%s: slot 0 did not ask again while every other slot waited, so the case did not form",
+                     label));
+
+    // AWREADY high in about one cycle in three
+    if (spaced) begin
+      ready_percent = 30;
+      aw_mode = MODE_RANDOM;
+    end else
+      aw_mode = MODE_ALWAYS;
+    wait_taken(index + slots);
+    aw_mode = MODE_ALWAYS;
+    ready_percent = percent_before;
+    note($sformatf("%s: slot writes %p", label, slot_write_ids));
+
+    if (slot_write_ids.size() != slots + 1) begin
+      fail($sformatf("%s: %0d slot writes, expected %0d", label, slot_write_ids.size(), slots + 1));
+      return;
+    end
+    if (slot_write_ids[1] == 0 || slot_write_ids[2] == 0) begin
+      fail($sformatf("%s: slot 0 wrote again before the AW buffer was full, so the case did not form, order %p",
+                     label, slot_write_ids));
+      return;
+    end
+    formed = 0;
+    for (int i = 3; i <= slots; i++)
+      formed |= slot_write_ids[i] > slot_write_ids[2];
+    if (!formed)
+      fail($sformatf("%s: no slot waited above slot %0d when slot 0 asked again, so the case did not form, order %p",
+                     label, slot_write_ids[2], slot_write_ids));
+    check_write_order(label, 3);
   endtask
 
   // SETS (DR-5, DR-4)
@@ -5010,6 +5156,292 @@ module iommu_tb;
   endtask
 
   // ==========================================================================
+  // STALE WRITE
+  // ==========================================================================
+
+  // A descriptor that matches a walk is released in each cycle of a window
+  // around the walk's Accessed or Dirty write, anchored on the return of its
+  // exclusive read. Just before the release the testbench changes the leaf, as
+  // software would before it invalidates, so a flag write that reaches the
+  // leaf after the change fails its exclusive access or is caught by the flag
+  // write checks. The mark drops a write that its port has not taken, and a
+  // slot whose write was taken waits for the B response before it restarts.
+  localparam int STALE_READY = 0;              // AWREADY and WREADY high
+  localparam int STALE_AW_HELD = 1;            // the taken write waits for AWREADY
+  localparam int STALE_W_HELD = 2;             // AW goes, the data waits for WREADY
+  localparam int STALE_BUFFER_FULL = 3;        // two writes of other slots fill the AW buffer first
+  localparam int STALE_HOLD = 20;              // cycles that a ready stays low after the later release
+  localparam int STALE_REOPEN = 10;            // cycle of AWREADY after the exclusive read, buffer full
+  localparam int STALE_RESPONSE = 32;          // B latency while a step runs
+
+  localparam int CHANGE_NONE = -1;
+  localparam int CHANGE_ABSENT = 0;            // leaf cleared to not present
+  localparam int CHANGE_REMAP = 1;             // leaf pointed at another page, A and D clear
+
+  domain_t stale_domain;
+  domain_t filler_domain;
+  int      stale_pages;                        // leaves used so far, one per walk
+
+  function automatic string hold_name(int kind);
+    case (kind)
+      STALE_READY:   return "ready";
+      STALE_AW_HELD: return "AWREADY held";
+      STALE_W_HELD:  return "WREADY held";
+      default:       return "AW buffer full";
+    endcase
+  endfunction
+
+  function automatic bit [63:0] remapped_entry(bit [63:0] iova);
+    return {12'h0, 12'h777, iova[39:12], 12'h000} | FL_P | FL_RW | FL_US;
+  endfunction
+
+  // A fresh leaf with A clear in a beat of its own, and a flagged neighbour whose
+  // walk warms the caches for its table
+  task automatic stale_leaf(output request_t r, output bit [51:0] leaf);
+    domain_t   d = stale_domain;
+    bit [63:0] iova = path(0, 4, 2 + stale_pages / 100, 4 * (stale_pages % 100));
+    set_stamp();
+    map(d, iova, 0, 0, FL_RW | FL_US);
+    map(d, iova + 64'h1000);
+    send(domain_request(d, iova + 64'h1000));
+    wait_quiet();
+    leaf = leaf_entry(d, iova, 1);
+    r = domain_request(d, iova, 1, stale_pages % 2);
+    stale_pages++;
+  endtask
+
+  // Table change and the exclusive monitors that it breaks
+  function automatic void change_leaf(bit [51:0] leaf, bit [63:0] iova, int change);
+    begin_change();
+    tables.write(leaf, change == CHANGE_ABSENT ? 64'h0 : remapped_entry(iova));
+    break_monitors(leaf[51:5]);
+  endfunction
+
+  function automatic request_t filler_request(int lane);
+    bit [63:0] iova = path(0, 5, 2 + stale_pages / 60, 8 * (stale_pages % 60) + 4 * lane);
+    set_stamp();
+    map(filler_domain, iova, 0, 0, FL_RW | FL_US);
+    return domain_request(filler_domain, iova);
+  endfunction
+
+  function automatic int own_writes(int from);
+    int count = 0;
+    for (int i = from; i < slot_write_ids.size(); i++)
+      if (slot_write_ids[i] == 0)
+        count++;
+    return count;
+  endfunction
+
+  task automatic hold_exclusive_read(bit [46:0] beat);
+    longint start = cycle;
+    bit     issued = 0;
+    while (!issued) begin
+      @(posedge clk);
+      foreach (reads[i])
+        if (reads[i].address[51:5] == beat && reads[i].id == 0 && reads[i].lock)
+          issued = 1;
+      if (cycle - start > 3000) begin
+        fail($sformatf("slot 0 never made the exclusive read of %013h", {beat, 5'b0}));
+        break;
+      end
+    end
+    held_beats[beat] = 1;
+    wait_cycles(read_latency_max + 2);
+  endtask
+
+  // Release the exclusive read in cycle "at", change the leaf and release the
+  // fetch in cycle at + delay, and raise a held ready STALE_HOLD cycles after
+  // the later of the two. With the AW buffer full, AWREADY rises at a fixed
+  // cycle instead, so that the sweep also puts the mark in the cycle before
+  // the buffer frees, while the slot is still chosen.
+  task automatic release_around_write(request_t r, bit [51:0] leaf, bit [46:0] fetch, int delay, int kind,
+                                      int change, output longint returned);
+    bit [46:0] anchor = leaf[51:5];
+    longint    at = cycle + 1 + (delay < 0 ? -delay : 0);
+    longint    open = kind == STALE_BUFFER_FULL ? at + STALE_REOPEN :
+                      at + (delay > 0 ? delay : 0) + (kind == STALE_READY ? 0 : STALE_HOLD);
+    longint    freed = at + (delay > 2 ? delay : 2);
+    longint    last = open > freed ? open : freed;
+    returned = -1;
+    while (cycle < last) begin
+      if (cycle + 1 == at)
+        held_beats.delete(anchor);
+      if (cycle + 1 == at + delay && change != CHANGE_NONE) begin
+        change_leaf(leaf, r.iova, change);
+        release_fetch(fetch);
+      end
+      if (cycle + 1 == open) begin
+        aw_mode = MODE_ALWAYS;
+        w_mode = MODE_ALWAYS;
+      end
+      @(posedge clk);
+      if (returned < 0 && beat_returned.exists(anchor) && beat_returned[anchor] >= at)
+        returned = beat_returned[anchor];
+    end
+  endtask
+
+  // One step: the walk, with the table change, the matching descriptor and a
+  // wait behind it
+  task automatic stale_write_step(int kind, int delay, int change, int unmet, ref int met, ref int low,
+                                  ref int high);
+    request_t  r;
+    bit [51:0] leaf;
+    bit [46:0] fetch;
+    bit [63:0] entry;
+    longint    returned;
+    string     what;
+    int        first = taken_count;
+    int        requests = 2;
+    int        waits = waits_done;
+    int        failed = flag_write_failures;
+    int        writes_from;
+    int        reads;
+    int        writes;
+    int        position;
+    int        offset;
+    int        beats[3];
+
+    stale_leaf(r, leaf);
+    fetch = next_queue_beat();
+    held_fetch[fetch] = 1;
+    queue_descriptor(descriptor(6, 1, stale_domain.did, stale_domain.pasid, r.iova, 0));
+    queue_wait();
+    ring();
+    wait (fetch_outstanding);
+    position = descriptors.size();
+
+    beats = '{aw_beats, w_beats, b_beats};
+    reads = id_reads[0];
+    writes_from = slot_write_ids.size();
+    if (kind == STALE_AW_HELD || kind == STALE_BUFFER_FULL)
+      aw_mode = MODE_HOLD;
+    if (kind == STALE_W_HELD)
+      w_mode = MODE_HOLD;
+    send(r);
+    if (kind == STALE_BUFFER_FULL) begin
+      send(filler_request(0));
+      send(filler_request(1));
+      requests += 2;
+    end
+    hold_exclusive_read(leaf[51:5]);
+
+    // the AW buffer takes two writes, whose data go out at once
+    if (kind == STALE_BUFFER_FULL) begin
+      longint start = cycle;
+      while (w_beats < beats[1] + 2 && cycle - start < 2000)
+        @(posedge clk);
+      if (w_beats < beats[1] + 2)
+        fail("stale write: the writes of slots 1 and 2 never reached the AW buffer");
+      wait_cycles(4);
+    end
+
+    release_around_write(r, leaf, fetch, delay, kind, change, returned);
+    wait_waits(waits + 1);
+    reads = id_reads[0] - reads;
+    writes = own_writes(writes_from);
+    if (reads > unmet || writes > 1)
+      met++;
+    if (descriptors.size() > position && returned >= 0) begin
+      offset = int'(descriptors[position].fetched - returned);
+      low = offset < low ? offset : low;
+      high = offset > high ? offset : high;
+    end
+
+    wait_taken(first + requests);
+    wait_quiet();
+    end_change();
+    what = $sformatf("stale write, %s, %s, fetch at %0d", hold_name(kind),
+                     change == CHANGE_ABSENT ? "leaf cleared" : "leaf remapped", delay);
+    if (taken_count != first + requests)
+      fail($sformatf("%s: %0d completions for %0d requests", what, taken_count - first, requests));
+    if (aw_beats - beats[0] != b_beats - beats[2] || w_beats - beats[1] != b_beats - beats[2])
+      fail($sformatf("%s: %0d AW and %0d W transfers against %0d B responses", what, aw_beats - beats[0],
+                     w_beats - beats[1], b_beats - beats[2]));
+
+    // Only the write in flight at the change can fail, because the restarted
+    // walk reads the entry again before it writes.
+    if (flag_write_failures - failed > 1)
+      fail($sformatf("%s: %0d exclusive writes failed after one table change", what,
+                     flag_write_failures - failed));
+
+    // nothing but the walk's own flags over the changed leaf
+    entry = memory.read(leaf);
+    if (change == CHANGE_ABSENT && entry != 0)
+      fail($sformatf("%s: cleared leaf at %013h holds %016h", what, leaf, entry));
+    if (change == CHANGE_REMAP && (entry & ~(FL_A | FL_D)) != remapped_entry(r.iova))
+      fail($sformatf("%s: remapped leaf at %013h holds %016h, written as %016h", what, leaf, entry,
+                     remapped_entry(r.iova)));
+    if (change == CHANGE_REMAP && writes == 0)
+      fail($sformatf("%s: slot 0 never wrote the flags of %016h", what, r.iova));
+  endtask
+
+  // Reads of a walk that meets no descriptor, and cycles from its exclusive read to its B response
+  task automatic stale_write_unmet(output int unmet, output int response);
+    request_t  r;
+    bit [51:0] leaf;
+    longint    returned;
+    int        reads;
+    int        responses;
+    stale_leaf(r, leaf);
+    reads = id_reads[0];
+    responses = b_beats;
+    send(r);
+    hold_exclusive_read(leaf[51:5]);
+    release_around_write(r, leaf, '0, 0, STALE_READY, CHANGE_NONE, returned);
+    while (b_beats == responses && cycle - returned < 2000)
+      @(posedge clk);
+    response = int'(cycle - returned);
+    wait_quiet();
+    unmet = id_reads[0] - reads;
+  endtask
+
+  // The sweep runs with slow B responses, so a slot that restarts before the
+  // response to its write reads with the write still open.
+  task automatic test_write_stale();
+    int unmet;
+    int response;
+    int steps = 0;
+    int total = 0;
+    int failed;
+    cycle_limit = 60000;
+    read_latency_min = 2;
+    read_latency_max = 2;
+    start_unit(1, 1);
+    set_stamp();
+    stale_domain = make_domain(16'h7310, 20'h31, 1, 16'h0731);
+    filler_domain = make_domain(16'h7311, 20'h32, 1, 16'h0732);
+    stale_pages = 0;
+    stale_write_unmet(unmet, response);
+    note($sformatf("stale write: an unmet walk makes %0d reads, B response %0d cycles after its exclusive read",
+                   unmet, response));
+
+    failed = flag_write_failures;
+    write_latency_min = STALE_RESPONSE;
+    write_latency_max = STALE_RESPONSE;
+    for (int kind = STALE_READY; kind <= STALE_BUFFER_FULL; kind++) begin
+      int met = 0;
+      int low = 1000;
+      int high = -1000;
+      for (int delay = -4; delay <= response + 6; delay++) begin
+        stale_write_step(kind, delay, (kind + delay + 8) % 2, unmet, met, low, high);
+        steps++;
+      end
+      total += met;
+      note($sformatf("stale write, %s: fetch returned %0d to %0d cycles from the exclusive read, %0d of %0d steps met the walk",
+                     hold_name(kind), low, high, met, response + 11));
+      if (met == 0)
+        fail($sformatf("stale write, %s: no step met the walk", hold_name(kind)));
+    end
+    write_latency_min = 2;
+    write_latency_max = 2;
+
+    // a wait behind the sweep
+    drain_queue();
+    note($sformatf("stale write: %0d steps, %0d met the walk, %0d flag writes, %0d failed after a change, %0d stray B responses",
+                   steps, total, flag_writes, flag_write_failures - failed, stray_responses));
+  endtask
+
+  // ==========================================================================
   // FAST MEMORY
   // ==========================================================================
 
@@ -5189,6 +5621,7 @@ module iommu_tb;
       "choice_stage":  test_choice_stage();
       "fast_memory":   test_fast_memory();
       "fill_sets":     test_fill_sets();
+      "write_stale":   test_write_stale();
       default:         fail($sformatf("no test named %s", name));
     endcase
     wait_quiet();

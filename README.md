@@ -128,16 +128,24 @@ the mean, and setup after the tree reads -15.2 ps (TNS 0.03 ns; r23
 At global route on the RTL of bfdce4b (runs/r24_global_route.rst) the
 layout had no overflow, but setup read -65.5 ps on the calibrated estimates
 and 8 pins were over the slew limit, against the aims of +30 ps and none
-within 15% of the limit. The worst paths ran from a paging cache's queue
-state through its port's `ready` and the arbiter's grant into the slots at
-the other end of the strip, so the probe queues took two entries and
-their `ready` now comes from a flop (commit 0d35450). The detailed route
-has not been started: the global route must first meet its aims, and the
-stage must repair slew once more on its second route.
+within 15% of the limit. The paging caches' probe queues then took two
+entries, so their `ready` comes from a flop (commit 0d35450), and that
+layout read -37.1 ps. Every route after a repair took about 36 ps back
+from the endpoints that the repair had mended, so the stage now alternates
+repair and route three times and removes hold buffers that sit on setup
+paths (commit fb8707a). On the same tree that reached -6.5 ps after two
+rounds (probe p7g2), with the write chain as the worst path. The AW and W
+port therefore registers its choice too (commit b1a2f43; review rows DR-39
+to DR-43).
 
-No layout of the changed RTL has been routed yet, and no sign-off has run
-on it. The figures in the table above are those of release 1.0 unless a
-row names run r24.
+The skew stage now extracts the routed database in a session of its own,
+because extraction dropped the patch shapes of every wire in r23's skew
+database, and the ECO stage routes only the nets that its repair changes
+(runs/r24_eco_changed_nets.rst). That ECO stage has not yet run to its
+end: on r23 its route stood at 47,596 violations after the first
+iteration.
+
+REBUILD_PARAGRAPH
 
 ## RTL freeze
 
@@ -145,15 +153,16 @@ The RTL was frozen at commit 2b7a003 with a die of 97.74 x 390.96 um and a
 core of 95.58 x 382.32 um. It was changed since at commit aeefa59, for the
 slot output chains, whose reason is the congestion of the first pass
 (records r19, r20 and r20_centre_band_probes), at commit 9d99846 for the
-paging-cache start table (bench run `leaf_reads`), and at commit bfdce4b
-for the setup misses of release 1.0 (runs/r24_rtl_at_cause.rst), where the
+paging-cache start table (bench run `leaf_reads`), and at commit bfdce4b for
+the setup misses of release 1.0 (runs/r24_rtl_at_cause.rst), where the
 paging-cache and restart lookup ports gained a cycle of choice, and at
-commit 0d35450 for the grant path that the first global route of the
-changed RTL showed. The outline stays frozen: the RTL of 0d35450 fills it
-to 52.97% at the start. An RTL change needs a reason from a
-report, a review finding or a failing test, recorded with it. The floorplan
-check holds the frozen outline, and the locked limits hold its area and
-aspect.
+commit 0d35450 for the grant path that the first global route of the changed
+RTL showed, and at commit b1a2f43 for the write chain that a later global
+route showed (the AW and W port registers its choice). The outline stays
+frozen: the RTL of b1a2f43 fills it to 53.02% at the start (floorplan check
+on the rebuild r25). An RTL change needs a reason from a report, a review
+finding or a failing test, recorded with it. The floorplan check holds the
+frozen outline, and the locked limits hold its area and aspect.
 
 ## Status
 
