@@ -41,3 +41,6 @@ r24,2e677bb,cts (probe p6),-0.0152,-0.032,0.0021,,,,95098,"tree stage on the p6 
 r24,e829a2b,groute (probe p6),-0.0371,-0.157,0.0077,2,,,,"global route stage on the p6 tree (RTL of 0d35450) at 8 threads, layer RC x1.15 and the margins: repair reached -14.6 ps on the first route, the second route read -37.1 ps (TNS 0.16 ns; p4 -65.5 ps, 1.98 ns), hold +7.7 ps, overflow in 2 routing cells; aims not met, detailed route not started"
 r24,e829a2b,groute (probe p7g),-0.6516,-2331.149,,,,,,"p6 tree with incremental routing of the nets that legalization moved (uncommitted, not kept): read -651.6 ps after the first repair had reached -14.6 ps, and the next incremental route stopped on GRT-0703"
 r24,fb8707a,groute (probe p7g2),-0.0065,-0.010,0.0103,2,,,,"p6 tree (RTL of 0d35450) with repair on the second route, a third route and hold buffers on setup paths removed before hold repair (two rounds; the commit has three): -37.1 ps on the second route, +30.3 ps after its repair, -6.5 ps on the third (write chain; invalidation engine state into slot 4 -3.5 ps); 11 slew pins over 320 ps; 2 overflowing routing cells"
+r25,b1a2f43,placed,0.0000,0.000,,,,,92778,"rebuild for release 1.1 from a clean checkout and an empty build folder; RTL with the registered write choice; no failing endpoint at SS with ideal clocks; floorplan check 25 of 25 at 53.02%; cut report worst 48.7%; SLVT 1.9% (runs/r25_rebuild.rst)"
+r25,fb8707a,cts,0.0018,0.000,0.0092,,,,95166,"insertion 334.8 to 386.3 ps (mean 362.9), register skew 39.1 ps (105.8 ps with OCV and CRPR), ports within 25.9 ps, tree pin slew 89.1 ps at SS; SLVT 1.9%"
+r25,fb8707a,groute,-0.0110,-0.032,0.0092,0,,,97073,"three rounds of repair and route at 1.15x layer RC: routes 2 to 4 read -14.5, -60.1 and -11.0 ps after repairs to +30 ps; worst through a tree-stage hold buffer on the invalidation broadcast into slot 1; 3 slew pins over 320 ps; no overflow; SLVT 2.5%"

@@ -1,0 +1,100 @@
+r25: rebuild for release 1.1 from an empty build folder
+=======================================================
+
+Run r25 is the rebuild of the RTL with the registered write choice from a
+clean checkout and an empty build folder, at the pinned thread counts of
+the Makefile. It is the run that is to end in ``make signoff
+SIGNOFF_FLAGS=--record``. It does not fit in one session, so it goes on
+from the stage hashes, and each stage is listed here with the commit that
+it ran from.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Commit
+     - Ran
+     - Result
+   * - setup to placed
+     - b1a2f43
+     - session 1, 03:57 to 04:19 (synthesis 4 min)
+     - 85,242 cells after synthesis, 92,778 placed; setup at SS with ideal
+       clocks 0.0 ps, no failing endpoint; floorplan check 25 of 25 at
+       53.02%; cut report worst 48.7%
+   * - tree
+     - b1a2f43, then fb8707a
+     - session 1, 04:19 to 04:40, and again 04:46 to 05:04
+     - the commit of the global route stage also changed ``flow/hold.tcl``,
+       which the tree stage reads, so its hash changed and it ran again
+       with the same result: setup +1.8 ps, hold +9.2 ps, 95,166 cells
+   * - global route
+     - fb8707a
+     - session 1, 05:05 to 06:09
+     - setup -11.0 ps (TNS 0.03 ns), hold +9.2 ps, no overflow, 97,073
+       cells, SLVT 2.5%
+   * - detailed route
+     - fb8707a
+     - session 1, from 06:11 at 12 threads
+     - running at the end of the session
+
+The skew, ECO, extraction, Vt swap, final and sign-off stages follow in the
+next session, from the commit that holds the skew stage's separate
+extraction (541acdf or later). Their hashes change with it, so none of
+them can reuse a result of this session.
+
+Tree
+----
+
+From ``scripts/report_clock_tree.tcl`` on ``7_cts.odb`` (placement
+estimates, SS):
+
+.. code-block:: text
+
+   insertion    clk  11563 registers, min 334.8 mean 362.9 max 386.3 ps, spread 51.6 ps
+   skew         worst 39.1 ps over 21540 register paths, 0 over 60 ps
+   skew         with OCV and CRPR worst 105.8 ps, 7163 over 60 ps
+   ports        clk  worst -25.9 ps at page_ready$_SDFF_PP0_/CLK, 0 of 1297 over 58.8 ps
+   enables      worst setup slack 127.5 ps, 0 of 490 enables failing
+   slew         worst 89.1 ps at u_walker.slot[11].u_slot/u_clock_gate.u_icg_leaf322/CLK, 0 of 13756 pins over 90 ps
+
+Global route
+------------
+
+Repair and route alternated three times at 1.15 times the layer RC:
+
+.. code-block:: text
+
+   route 1 repair: 845 slew violations, 1251 buffers; setup +30.2 ps; 342 hold buffers
+   groute: route 2: setup -14.5 ps, TNS -0.043 ns     hold 8.0 ps
+   route 2 repair: 67 slew violations, 105 buffers; setup +30.4 ps; 76 hold buffers
+   groute: route 3: setup -60.1 ps, TNS -0.729 ns     hold 8.9 ps
+   route 3 repair: 37 slew violations, 61 buffers; setup +31.6 ps; 51 hold buffers
+   groute: route 4: setup -11.0 ps, TNS -0.032 ns     hold 9.2 ps
+   groute: 0 overflowing routing cells
+
+Each route still took 40 to 90 ps from paths that the repair before it had
+brought to +30 ps, so the alternation does not converge: the repaired
+endpoints change, and the route moves them again. The last route's worst
+path runs from the invalidation broadcast register ``invalidation[122]``
+through a tree-stage hold buffer (``hold10772``, ``HB4xp67``, 149.6 ps)
+into slot 1's PASID-entry check, -11.0 ps over seven endpoints of slot 1.
+The removal of hold buffers on setup paths ran after each repair and found
+none under 30 ps, so this one reached the margin only on the last route.
+Three pins were over the 320 ps slew limit (worst 378.3 ps at
+``wire5513/A``).
+
+Against the aims of the global route (setup +30 ps, no pin within 15% of
+the slew limit, no overflow) only the overflow is met. The global route
+stage has now had four changes aimed at these figures (calibrated RC and
+margins, two-entry probe queues, repair on the later routes, the
+registered write choice), so the route was started, and the ECO stage is
+to mend what is left on the routed wires.
+
+What was not checked
+--------------------
+
+- The scan mode was not timed at global route.
+- No figure after the detailed route is in this record yet.

@@ -40,23 +40,23 @@ in signoff/pending with their figures and causes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Testbench, twelve runs on the RTL | all pass | 12 of 12 (sign-off `bench` 16 of 16) on the RTL of bfdce4b | `signoff run --only design,bench`, run r24 |
+| Testbench, twelve runs on the RTL | all pass | 12 of 12 (sign-off `bench` 16 of 16, 45 s of runs against the 40 s mark) on the RTL of b1a2f43 with the bench of cf46b05 | `make test`, run r25 |
 | Testbench on the synthesized and final netlists | all pass | `gatesim` 24 of 24 | whole `make signoff` on r23 after the Vt swap stage |
-| Mutants caught, all and control | 85% and 70% | 30 of 30 (100%) and 16 of 20 (80%) on the head's RTL (and on bfdce4b); survivors 91, 101, 110 and 111 argued equivalent (see Open) | `signoff run --only coverage,mutants`, run r24 |
-| Coverage of lines and branches | 90% | 99.3% and 98.1% on the RTL of bfdce4b | `signoff run --only coverage,mutants`, run r24 |
-| Translation interval times walk slots | at most 64 | 5.24 x 12 = 62.9 (large pages 5.30) on the RTL of bfdce4b; release 1.0: 5.10 x 12 = 61.2 (5.15) | `signoff run --only design,bench`, run r24 |
+| Mutants caught, all and control | 85% and 70% | 29 of 30 (96.7%) and 16 of 20 (80%) on the RTL of b1a2f43; survivor 8 (the write arbiter's priority without reset) awaits a test; control survivors 91, 97, 101 and 110 argued equivalent (see Open) | `make test`, run r25 |
+| Coverage of lines and branches | 90% | 99.3% and 98.1% on the RTL of b1a2f43 | `make test`, run r25 |
+| Translation interval times walk slots | at most 64 | 5.24 x 12 = 62.9 (large pages 5.30) on the RTL of b1a2f43; release 1.0: 5.10 x 12 = 61.2 (5.15) | `make test`, run r25 |
 | Cells (estimate) | about 50,000 | 82,709 after synthesis, 90,636 placed, 93,278 after the tree, 93,554 at global route, 95,426 after the skew and ECO stages, at 12 slots, the allowed count nearest the estimate | run r23 |
 | Removed cells in any netlist | 0 | 0 (synthesis, placed, tree, global route, ECO, Vt swap, final, hand-off) | run r23 |
 | SLVT share | at most 25% | 3.2% placed, 4.9% after the tree, 5.0% at global route, 5.2% after the ECO, 8.7% after the Vt swap stage | run r23 |
 | Utilization at start | 53% | 52.21% of the frozen 95.58 x 382.32 um core, 4:1 | floorplan check, run r23 |
 | Frozen outline and the other locked goals | die 38,200 to 38,225 um2, height over width 3.99 to 4.01 | 38,212 um2 and 4.00; `goals` 5 of 5 | whole `make signoff` on r23 after the Vt swap stage |
 | Nets across the slot region, every 20 um | at most half the free vertical tracks | 49.9% at 160 um on the placed database (50.3% in r22, 82% in r20) | `make check-cuts`, run r23 |
-| Placed setup WNS at SS, func, ideal clocks | -59 ps or better | -34.5 ps, TNS -0.28 ns, 19 endpoints (probe p4 of bfdce4b: -53.4 ps; release 1.0, r23: -194.2 ps, TNS -67.6 ns) | run r24 (probe p6, commit 0d35450), runs/r24_rtl_at_cause.rst |
+| Placed setup WNS at SS, func, ideal clocks | -59 ps or better | 0.0 ps, no failing endpoint (probe p6 of 0d35450: -34.5 ps; release 1.0, r23: -194.2 ps, TNS -67.6 ns) | run r25, runs/r25_rebuild.rst |
 | Setup and hold after the tree, placement parasitics | -59 ps or better, 0 | setup -201.0 ps (TNS -46.5 ns), hold +8.0 ps (r22 -118.9 ps) | run r23 |
-| Clock tree at SS | about 350 ps insertion, 60 ps skew, 90 ps slew | after the tree: 459 to 530 ps (mean 502), 52.9 ps worst register skew, 84.6 ps worst tree pin slew (`make check-clock`); final database after the Vt swap stage with its extracted parasitics: 457 to 563 ps (mean 511), 80.8 ps worst register skew with 15 of 21,398 register pairs over 60 ps, port registers within 53.4 ps of the mean, clock-gate enables +33.7 ps, 82.8 ps worst tree pin slew (`make check-clock-final`) | run r23 |
-| Global route overflow | 0 at the platform's reserve | 7 tracks (5 in r22, 16,647 in r19) | run r23 |
-| Setup and hold at global route parasitics, after repair | 0 | setup -47.2 ps (TNS -0.47 ns), hold +6.5 ps (r22 -34.9 ps, TNS -6.0 ns) | run r23 |
-| Slew after the global route repair, SS | 320 ps | 124 pins over, worst 389 ps | run r23 |
+| Clock tree at SS | about 350 ps insertion, 60 ps skew, 90 ps slew | r25 after the tree: 334.8 to 386.3 ps (mean 362.9), 39.1 ps worst register skew (105.8 ps with OCV and CRPR), ports within 25.9 ps of the mean, 89.1 ps worst tree pin slew (`scripts/report_clock_tree.tcl`, as `make check-clock`). Release 1.0, after the tree: 459 to 530 ps (mean 502), 52.9 ps worst register skew, 84.6 ps worst tree pin slew (`make check-clock`); final database after the Vt swap stage with its extracted parasitics: 457 to 563 ps (mean 511), 80.8 ps worst register skew with 15 of 21,398 register pairs over 60 ps, port registers within 53.4 ps of the mean, clock-gate enables +33.7 ps, 82.8 ps worst tree pin slew (`make check-clock-final`) | runs r25 and r23 |
+| Global route overflow | 0 at the platform's reserve | 0 (r25); 7 tracks in r23, 16,647 in r19 | runs r25 and r23 |
+| Setup and hold at global route parasitics, after repair | 0, with an aim of +30 ps of setup before the detailed route | r25 at 1.15 times the layer RC, last of three routes: setup -11.0 ps (TNS 0.03 ns), hold +9.2 ps; r23 at the platform RC: -47.2 ps, hold +6.5 ps | runs r25 and r23 |
+| Slew after the global route repair, SS | 320 ps | r25: 3 pins over, worst 378.3 ps; r23: 124 pins over, worst 389 ps | runs r25 and r23 |
 | Detailed route | no violation | route stage: 0 after ten iterations (2 h 8 min); second ECO run's reroute: 0 after nine (52,646, 12,896, 11,243, 647, 70, 27, 21, 21, 0; 1 h 47 min at 12 threads, 38.2 GB) | run r23 |
 | Setup and hold on extracted parasitics, SS | 0 | routed: setup -114.9 ps (TNS -30.3 ns), hold +0.02 ps, 855 slew or capacitance pins; first ECO run: -109.0 ps (TNS -19.8 ns), hold -0.90 ps, 224 slew pins; second ECO run: -58.0 ps (TNS -8.57 ns), hold +7.31 ps, 22 slew pins, where sign-off read -65.8 ps (its SPEF read-back missed the slots' gated clock nets); Vt swap stage, read as sign-off reads: -22.3 ps (TNS -0.09 ns), hold +1.2 ps, 13 slew pins | run r23, route, ECO and Vt swap stage reports |
 | Setup, all modes and corners | 0 | -22.3 ps at SS in the functional mode (9 of 24,767 endpoints, 0.09 ns in all; worst from slot 6 along the slot chain into the second-level cache's `new_way`); TT, the scan mode and port outputs pass (second ECO run -65.8 ps, 521 endpoints, 7.25 ns; first -116.6 ps; before the ECO -117.3 ps) | whole `make signoff` on r23 after the Vt swap stage |
@@ -145,7 +145,16 @@ database, and the ECO stage routes only the nets that its repair changes
 end: on r23 its route stood at 47,596 violations after the first
 iteration.
 
-REBUILD_PARAGRAPH
+The rebuild for release 1.1 (run r25, runs/r25_rebuild.rst) started from
+a clean checkout of b1a2f43 and an empty build folder. Placed with ideal
+clocks it has no failing endpoint (r23 -194.2 ps). After the tree the mean
+insertion delay is 362.9 ps, register skew 39.1 ps and setup +1.8 ps. At
+global route it reads -11.0 ps (TNS 0.03 ns), hold +9.2 ps, no overflow and
+3 pins over the slew limit, short of the +30 ps aim: each route took 40 to
+90 ps back from paths that the repair before it had mended. The detailed
+route was running when this was written. The skew, ECO, Vt swap, final and
+sign-off stages have not run on this layout, and release 1.1 is not yet
+made.
 
 ## RTL freeze
 
@@ -211,7 +220,8 @@ Open:
   buffer, that is, a routing change. The cause in the RTL, a slot's
   request crossing the strip to the arbiter and coming back along the
   chain in one cycle, was changed at commit bfdce4b for release 1.1 (see
-  Toward release 1.1), whose layout is not routed yet.
+  Toward release 1.1), whose layout (run r25) was in its detailed route
+  at the end of this record.
 - Slew: 13 pins over 320 ps at SS and 7 at TT and FF, on five nets. Four
   are driven by cells at their largest drive or already SLVT (`_47765_`,
   `_31340_`, `_49984_`), and the scan enable net `net8030` of the
@@ -219,20 +229,14 @@ Open:
   wire (163 um, 91 um of it on M3; about 345 ps at every corner). The
   repair and full reroute of runs/r23_fix_reroute.rst brought all five
   under the limit, but the new route put 11 pins on other nets over it.
-- Routing only the changed nets does not work yet. With new guides for
-  every net the detailed router counted 2.16 million violations (r23
-  ECO, form three). With guides on the changed nets alone it routes only
-  those, but stops in its first iteration with DRT-1231 on a pin that no
-  change touched (runs/r23_vt_swap.rst). Routing the whole block again
-  (about 1 h 35 min) moves single nets by tens of picoseconds: after the
-  repair every path read +3.2 ps or better, and after the new route and a
-  second Vt swap -47.9 ps, on a path that had +19.6 ps before
-  (runs/r23_fix_reroute.rst). So the last fixes wait for a route of the
-  changed nets inside the kept wires. DRT-1231 comes with reloading any
-  routed database, with no change at all, and passes when the net of the
-  unreachable pin is routed again with the changed nets. A probe with the
-  slew fixes then routed the changed nets down to 26 violations in five
-  iterations and was stopped in the sixth (runs/r23_fix_reroute.rst).
+- Routing only the changed nets does not work yet. The 2.16 million
+  violations of the r23 probes came from a skew database whose wires had
+  lost the detailed router's patch shapes, since the skew stage extracted
+  in the session that wrote it. The skew stage now extracts in a session
+  of its own, and the ECO stage routes the changed nets and the nets whose
+  pins the kept wires cannot reach. On r23's routed database it stood at
+  47,596 violations after the first of its iterations and was stopped
+  there (runs/r24_eco_changed_nets.rst), so whether it converges is open.
 - Release 1.0 went out from this layout without sign-off (see Release 1.0).
 - The clock tree's insertion delay is 511 ps on average at SS on the final
   database (502 ps after the tree), against the aim of about 350 ps, and 15
@@ -240,9 +244,9 @@ Open:
 - The hand-off views are built and checked from the final database of r23
   (`make views`, `make check-views`: every item passed); doc/integration.rst
   gives their figures.
-- Control mutants: the draw on the head's RTL leaves survivors 91, 101,
-  110 and 111 (16 of 20 caught, 80%), and the draw on bfdce4b left 91, 97,
-  101 and 110. No test kills them, and each is argued equivalent from the
+- Control mutants: the draw on the RTL of b1a2f43 leaves survivors 91,
+  97, 101 and 110 (16 of 20 caught, 80%), as the draw on bfdce4b did, and
+  the draw on 0d35450 left 91, 101, 110 and 111. No test kills them, and each is argued equivalent from the
   RTL. This is an argument and not a proof. Each was rebuilt by hand in a
   scratch copy with a monitor (not kept) that hashes every port at every
   clock edge and flags any read of the mutated register while it differs:
@@ -256,7 +260,7 @@ Open:
     in those cycles; a scratch sweep that did (a matching descriptor in
     every cycle of a cold first-level and nested walk) reached the branch
     25 times, and the differing value was never read.
-  - 97 (draw on bfdce4b), slot 3 loads `table_pointer` in every cycle of
+  - 97, slot 3 loads `table_pointer` in every cycle of
     its probe wait. The slot requests nothing in those cycles, and every
     outcome of the wait writes the pointer before a read, write, fill or
     completion uses it.
@@ -276,7 +280,7 @@ Open:
     the earliest (three in the south half), and the drain keeps the result
     of an abandoned probe out of any later wait. The flag is read only in
     the second-level walk that follows the wait.
-  - 111, slot 11 loads `second_read` while the core reset is asserted. The
+  - 111 (draw on 0d35450), slot 11 loads `second_read` while the core reset is asserted. The
     reset leaves the slot idle, and every walk writes the flag at its
     second-level probe result before an entry check or a fill reads it.
   Earlier draws' survivors (103, 111 and 112 on 9d99846; 91, 98 and 104
