@@ -4349,9 +4349,119 @@ module iommu_tb;
       prq_queue.delete();
     end
     start_unit();
+    write_order_after_reset();
     flush_all();
     random_traffic(60);
     wait_quiet();
+  endtask
+
+  // WRITE ORDER AFTER A CORE RESET
+  // Slots 0 to SLOTS-3 write before the reset, so the write arbiter's
+  // round-robin position ends below the top slot. After the reset a wait
+  // status write and a page request write fill the AW buffer with AWREADY
+  // low, because a slot write there would move the position itself. Every
+  // slot then waits with an Accessed update, and once AWREADY rises slot 0
+  // must be granted first and the others in slot order.
+  task automatic write_order_after_reset();
+    domain_t d;
+    int      latency_min = read_latency_min;
+    int      latency_max = read_latency_max;
+    bit      reorder = read_reorder;
+    int      completion_mode = cpl_mode;
+    int      last;
+    bit      formed;
+    int      lowest = -1;
+    int      highest = -1;
+    int      waiting = 0;
+    int      beats;
+    int      index;
+    longint  start;
+    string   label = "write order after reset";
+    read_latency_min = 4;
+    read_latency_max = 4;
+    read_reorder = 0;
+    cpl_mode = MODE_ALWAYS;
+    set_stamp();
+    d = make_domain(new_sid(), 20'h1, 1, 16'h007C);
+    map(d, path(1, 1, 1, 200));
+    for (int k = 0; k < slots; k++) begin
+      map(d, path(1, 1, 1, 4 * k), 0, 0, FL_RW | FL_US);
+      map(d, path(1, 1, 1, 64 + 4 * k), 0, 0, FL_RW | FL_US);
+    end
+    expect_outcome({label, ", caches warmed"}, domain_request(d, path(1, 1, 1, 200)), 0);
+
+    // slot writes ahead of the reset
+    break_all_monitors();
+    slot_write_ids.delete();
+    index = taken_count;
+    for (int k = 0; k < slots - 2; k++)
+      send(domain_request(d, path(1, 1, 1, 4 * k)));
+    wait_taken(index + slots - 2);
+    wait_quiet();
+    note($sformatf("%s: slot writes before the reset %p", label, slot_write_ids));
+    last = slot_write_ids.size() > 0 ? int'(slot_write_ids[$]) : -1;
+
+    // core reset of minimum length
+    fork
+      core_reset_pulse(reset_length);
+    join_none
+    wait (!rst_n);
+    slot_write_ids.delete();
+    after_core_reset();
+    start_unit();
+    flush_all();
+    expect_outcome({label, ", caches warmed again"}, domain_request(d, path(1, 1, 1, 200)), 0);
+
+    // status and page request writes fill the AW buffer
+    aw_mode = MODE_HOLD;
+    beats = w_beats;
+    queue_wait();
+    ring();
+    prq_queue.push_back(page_request(16'h7810, 1, 20'h1, 52'h4_2420_0001, 0, 9'h1));
+    start = cycle;
+    while (w_beats < beats + 2 && cycle - start < 2000)
+      @(posedge clk);
+
+    // every slot waits with an Accessed update
+    break_all_monitors();
+    index = taken_count;
+    for (int k = 0; k < slots; k++)
+      send(domain_request(d, path(1, 1, 1, 64 + 4 * k)));
+    start = cycle;
+    for (int k = 0; k < slots; k++)
+      while (!monitor_valid[k] && cycle - start < 3000)
+        @(posedge clk);
+    wait_cycles(10);
+    for (int k = 0; k < slots; k++)
+      if (monitor_valid[k]) begin
+        waiting++;
+        highest = k;
+        if (lowest < 0)
+          lowest = k;
+      end
+
+    // W is always ready, so its beats count every push into the AW buffer.
+    formed = w_beats == beats + 2 && slot_write_ids.size() == 0 && waiting >= 2 && lowest < last && highest > last;
+    if (!formed)
+      fail($sformatf("%s: case did not form, %0d of 2 writes held, %0d slot writes since the reset, %0d slots waiting from %0d to %0d, last slot write before the reset from %0d",
+                     label, w_beats - beats, slot_write_ids.size(), waiting, lowest, highest, last));
+
+    // grants from the lowest waiting slot on
+    aw_mode = MODE_ALWAYS;
+    wait_taken(index + slots);
+    wait_quiet();
+    note($sformatf("%s: slot writes after the reset %p", label, slot_write_ids));
+    if (formed && slot_write_ids.size() != waiting)
+      fail($sformatf("%s: %0d slot writes, expected %0d", label, slot_write_ids.size(), waiting));
+    else if (formed && slot_write_ids[0] != lowest)
+      fail($sformatf("%s: slot %0d wrote first, expected slot %0d, the lowest waiting (last slot write before the reset from %0d), order %p",
+                     label, slot_write_ids[0], lowest, last, slot_write_ids));
+    else if (formed)
+      check_write_order(label, 1);
+    read_latency_min = latency_min;
+    read_latency_max = latency_max;
+    read_reorder = reorder;
+    cpl_mode = completion_mode;
   endtask
 
   // APB RESET (DR-7)
