@@ -152,8 +152,12 @@ repair_design -slew_margin 15 -cap_margin 10 -verbose
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10 -verbose
 unset_case_analysis [get_ports scan_en]
-unset_dont_use $hold_buffers
+# The rebuild r25 reached the route with its worst path through a hold
+# buffer of the tree stage (149.6 ps) on the invalidation broadcast, so hold
+# buffers on setup paths within the margin go before hold repair here too.
 source flow/hold.tcl
+remove_setup_hold_buffers 10
+unset_dont_use $hold_buffers
 repair_hold_rounds 12
 set_dont_use $hold_buffers
 

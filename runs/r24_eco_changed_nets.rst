@@ -51,6 +51,10 @@ Method
   wires leave, and the kept wires stayed as they were (5,737,441 before and
   after). The incremental global route left 143 of 378 touched nets with
   neither wire nor guide in the same trial, so it is not used.
+- Before hold repair, hold buffers on setup paths within the 10 ps margin
+  are removed, as in the global route stage, since r25 reached the route
+  with its worst path through one (runs/r25_rebuild.rst). This was added
+  after the trial below and has not run.
 - Detailed route at 8 threads, seeded, with a violation report at every
   iteration and no end iteration. The stage fails if violations remain.
 
