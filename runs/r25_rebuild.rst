@@ -38,7 +38,10 @@ Stages
    * - detailed route
      - fb8707a
      - session 1, from 06:11 at 12 threads
-     - running at the end of the session
+     - 55,823 violations after iteration 0 (36 min, peak 31.5 GB), 13,613
+       after iteration 1 (37 min, peak 35.2 GB), 12,079 after iteration 2
+       (27 min); iteration 3 was running at 08:03, when the session's
+       runs ended, so no routed database was written
 
 The skew, ECO, extraction, Vt swap, final and sign-off stages follow in the
 next session, from the commit that holds the skew stage's separate
@@ -97,4 +100,5 @@ What was not checked
 --------------------
 
 - The scan mode was not timed at global route.
-- No figure after the detailed route is in this record yet.
+- The detailed route did not finish in this session and must run again
+  from ``8_groute.odb`` in the next.
