@@ -930,5 +930,16 @@ setup paths after the tree in run r22. The paging reads of a walk whose
 entries are all cached fall to the leaf reads; the cycle counts of other
 walks are unchanged on the bench.
 
+For release 1.1 it was changed at commits bfdce4b, 0d35450 and b1a2f43
+(section Arbiters and choice stage). The reason is the whole sign-off run
+of release 1.0, which missed setup at SS by 22.3 ps after five attempts
+after the route, and whose failing endpoints lay on the slot chains to the
+paging-cache arbiters and on the context and PASID result broadcast. Placed
+with ideal clocks, setup at SS went from -194.2 ps (r23) to 0.0 ps (r25).
+The cycle counts changed on the ports that register their choice, and the
+interval of the common translation went from 5.10 to 5.24 cycles at 12
+slots. The outline stays frozen. The RTL of b1a2f43 synthesizes to 85,242
+cells, which fill 53.02% of the core at the start of placement (r25).
+
 An RTL change from here on needs a reason from a report, a review finding
 or a failing test, and its commit and run record name that reason.

@@ -449,8 +449,9 @@ if {$unguided} {
 
 # DETAILED ROUTE
 # Pin access already ran above, on the legalized cells. The seed and
-# thread count are fixed so that a rerun routes the same way.
-set_thread_count 8
+# thread count are fixed so that a rerun routes the same way. At 12 threads
+# the route of r23's second ECO run peaked at 38.2 GB.
+set_thread_count 12
 detailed_route \
     -no_pin_access \
     -output_drc $out/reports/eco_drc.rpt \
