@@ -36,13 +36,18 @@ if {!$patched} {
 
 # EXTRACTION
 # ASAP7 has one set of extraction rules, which serves both corners.
+# Names of the gated clock nets hold a slash, so every SPEF is read with |
+# as its hierarchy divider, as flow/extract.tcl writes it.
 proc extract_both_corners {spef} {
     global platform
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $spef
+    exec sed -i {0,/^\*DIVIDER \//s//*DIVIDER |/} $spef
+    sta::set_path_divider |
     read_spef -corner SS $spef
     read_spef -corner FF $spef
+    sta::set_path_divider /
 }
 
 # With guides in the database the resizer estimates the nets that it changes
@@ -86,8 +91,10 @@ estimate_parasitics -placement
 # The other nets take the skew stage's extraction of the routed database.
 # An extraction in this session would drop the patch shapes of the wires
 # that the route keeps.
+sta::set_path_divider |
 read_spef -corner SS $out/9_route.spef
 read_spef -corner FF $out/9_route.spef
+sta::set_path_divider /
 # The nets of the skew buffers have no wire, so they are estimated from
 # placement again after the SPEF is read. Their names may hold escaped
 # brackets, so they are found from the timing network's side.

@@ -197,9 +197,13 @@ set_routing_layers -signal M2-M7 -clock [join $clock_layers -]
 # extraction drops the detailed router's patch shapes from the wires, and
 # the database written here must keep them for the ECO stage's route. On
 # r23 the skew stage extracted in the same session and wrote a database in
-# which none of 9,516 sampled wires kept a patch shape.
+# which none of 9,516 sampled wires kept a patch shape. The file's divider
+# is |, since the gated clock nets of the slots hold a slash in their names
+# (read with /, 1,001 of them were missed with STA-1650 on r25).
+sta::set_path_divider |
 read_spef -corner SS $out/9_route.spef
 read_spef -corner FF $out/9_route.spef
+sta::set_path_divider /
 
 set_case_analysis 0 [get_ports scan_en]
 puts "skew: before"
