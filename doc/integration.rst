@@ -412,7 +412,13 @@ cell derate to cover it, so internal slack figures are estimates.
 
 ASAP7 has one set of extraction rules (the platform's
 ``rcx_patterns.rules``), so one SPEF, extracted with OpenRCX, serves all
-three corners, as it does in sign-off.
+three corners, as it does in sign-off. Its hierarchy divider is ``|``, not
+``/``, because the slots' gated clock nets have a slash in their flat names
+(for example ``clknet_u_walker.slot[9].u_slot/u_clock_gate.u_icg_leaf5``).
+A reader that splits those names at the slash misses about 1,000 clock
+nets, as OpenSTA did with ``/`` (STA-1650) in release 1.0's timing models
+and clock report. In OpenSTA, ``sta::set_path_divider |`` before
+``read_spef`` reads the file as written.
 
 The two SDC files are the block's own constraints for each mode, as applied
 at the boundary with the budgets above. They source sign-off's ``sdc.tcl``,

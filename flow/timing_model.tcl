@@ -9,7 +9,9 @@ set views $out/views
 set ::clock_tree_built 1
 set sdc_file flow/views.sdc
 load_stage $out/10_final.odb $corner
+sta::set_path_divider |
 read_spef $views/$design.spef
+sta::set_path_divider /
 
 set start [clock seconds]
 write_timing_model -library_name $name -cell_name $design $views/$name.lib

@@ -44,4 +44,7 @@ set start [clock seconds]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/$design.spef
+# Names of the slots' gated clock nets hold a slash, so the file names | as
+# its hierarchy divider, and readers take that divider from its header.
+exec sed -i {0,/^\*DIVIDER \//s//*DIVIDER |/} $views/$design.spef
 puts "views: parasitics in [expr {[clock seconds] - $start}] s"

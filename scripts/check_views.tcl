@@ -188,9 +188,11 @@ result [expr {$top_cells eq $design}] "gds top cell" $top_cells
 # pin, which OpenSTA cannot replace.
 read_constraints flow/views.sdc
 set_propagated_clock [all_clocks]
+sta::set_path_divider |
 foreach corner $corners {
     read_spef -corner $corner $views/$design.spef
 }
+sta::set_path_divider /
 unset_timing_derate
 set_clock_uncertainty 0 [all_clocks]
 

@@ -43,10 +43,12 @@ estimate_parasitics -placement
 set parasitics "placement estimates"
 
 # EXTRACTED PARASITICS
-# The slots' gated clock nets keep their estimates: their names do not match
-# when a SPEF written by OpenROAD is read back (STA-1650).
+# The slots' gated clock nets hold a slash in their names, so the SPEF has |
+# as its hierarchy divider and is read with it.
 if {[info exists ::env(SPEF)]} {
+    sta::set_path_divider |
     read_spef $::env(SPEF)
+    sta::set_path_divider /
     set parasitics "extracted parasitics from $::env(SPEF)"
 }
 set block [ord::get_db_block]
