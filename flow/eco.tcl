@@ -333,9 +333,13 @@ set access [dict create]
 set contacts 0
 set on_point 0
 set unreached {}
+# The six clock nets with a non-default rule (pclk and the trunks) keep
+# their wires. Routed again for pin access on r25, they ended at double
+# spacing against the M1 and M2 rails in 25 of the 59 violations that the
+# route could not clear.
 foreach net [$block getNets] {
     set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} {
+    if {[$net isSpecial] || $wire eq "NULL" || [$net getNonDefaultRule] ne "NULL"} {
         continue
     }
     set pins [dict create]
@@ -457,8 +461,9 @@ if {$unguided} {
 # DETAILED ROUTE
 # Pin access already ran above, on the legalized cells. The seed and
 # thread count are fixed so that a rerun routes the same way. At 12 threads
-# the route of r23's second ECO run peaked at 38.2 GB.
-set_thread_count 12
+# the route of r25 grew from 36.9 GB to over 47 GB in the router's stubborn
+# tiles pass and was killed for memory, so it runs at 8.
+set_thread_count 8
 detailed_route \
     -no_pin_access \
     -output_drc $out/reports/eco_drc.rpt \

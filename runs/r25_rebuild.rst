@@ -43,10 +43,30 @@ Stages
        (27 min); iteration 3 was running at 08:03, when the session's
        runs ended, so no routed database was written
 
-The skew, ECO, extraction, Vt swap, final and sign-off stages follow in the
-next session, from the commit that holds the skew stage's separate
-extraction (541acdf or later). Their hashes change with it, so none of
-them can reuse a result of this session.
+   * - detailed route
+     - 0e08bd8 (``flow/droute.tcl`` as at fb8707a)
+     - session 2, 08:29 to 10:36 at 12 threads, from ``8_groute.odb``
+     - 0 violations after iteration 8 (55,823, 13,613, 12,079, 564, 63,
+       14, 13, 13, 0), 2 h 01 min, peak 34.9 GB; the first three
+       iterations gave the same counts as in session 1
+   * - skew
+     - d7b45d5
+     - session 2, 10:52 to 10:56
+     - on the route's own extraction: setup -18.5 ps (TNS 0.06 ns) before
+       the skew buffers; 4 buffers on 6 capture leaves of slot 1
+   * - ECO
+     - d7b45d5
+     - session 2, from 10:56 at 12 threads
+     - see ECO below
+
+The skew stage first ran at 20e96e4 and read the route's SPEF with ``/`` as
+the hierarchy divider. The slots' gated clock nets have a slash in their
+names, so 1,001 of them were missed (STA-1650) and kept placement
+estimates. It read -18.5 ps and TNS 0.09 ns then, and put 5 buffers on 7
+leaves. The Vt swap stage already read its SPEF with ``|``; the skew and
+ECO stages now do the same (d7b45d5), and the first ECO run was stopped
+after its first minutes. Release 1.0's timing models and final clock
+report had the same fault: their logs hold the same 1,001 warnings.
 
 Tree
 ----
