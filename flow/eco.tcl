@@ -335,7 +335,7 @@ set on_point 0
 set unreached {}
 # The six clock nets with a non-default rule (pclk and the trunks) keep
 # their wires. Routed again for pin access on r25, they ended at double
-# spacing against the M1 and M2 rails in 25 of the 59 violations that the
+# spacing against the M1 and M2 rails in 22 of the 59 violations that the
 # route could not clear.
 foreach net [$block getNets] {
     set wire [$net getWire]
