@@ -333,13 +333,18 @@ set access [dict create]
 set contacts 0
 set on_point 0
 set unreached {}
-# The six clock nets with a non-default rule (pclk and the trunks) keep
-# their wires. Routed again for pin access on r25, they ended at double
-# spacing against the M1 and M2 rails in 22 of the 59 violations that the
-# route could not clear.
+# The six clock nets with a non-default rule (pclk and the trunks) are
+# routed again in any case. Kept on r25, the vias on their buffer inputs
+# next to the M1 rail stood at double spacing from it in 22 of the 59
+# violations that the route left after seven iterations, although the
+# route stage had ended clean with the same vias.
 foreach net [$block getNets] {
     set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL" || [$net getNonDefaultRule] ne "NULL"} {
+    if {[$net isSpecial] || $wire eq "NULL"} {
+        continue
+    }
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        dict set access [$net getName] $net
         continue
     }
     set pins [dict create]
@@ -429,7 +434,7 @@ dict for {name net} $access {
     odb::dbWire_destroy [$net getWire]
     dict set changed $name $net
 }
-puts "eco: [dict size $access] kept nets routed again for pin access"
+puts "eco: [dict size $access] kept nets routed again for pin access or a non-default rule"
 
 # GLOBAL ROUTE
 # The incremental global route removes the wire of every net that a change

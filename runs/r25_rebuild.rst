@@ -54,10 +54,15 @@ Stages
      - session 2, 10:52 to 10:56
      - on the route's own extraction: setup -18.5 ps (TNS 0.06 ns) before
        the skew buffers; 4 buffers on 6 capture leaves of slot 1
-   * - ECO
+   * - ECO, first run
      - d7b45d5
-     - session 2, from 10:56 at 12 threads
-     - see ECO below
+     - session 2, 10:56 to 12:26 at 12 threads
+     - detailed route at 59 violations after iteration 7, then killed for
+       memory in the router's stubborn tiles pass; no database (see ECO)
+   * - ECO, second run
+     - d769660
+     - session 2, from 12:49, route at 8 threads
+     - see ECO
 
 The skew stage first ran at 20e96e4 and read the route's SPEF with ``/`` as
 the hierarchy divider. The slots' gated clock nets have a slash in their
@@ -67,6 +72,74 @@ leaves. The Vt swap stage already read its SPEF with ``|``; the skew and
 ECO stages now do the same (d7b45d5), and the first ECO run was stopped
 after its first minutes. Release 1.0's timing models and final clock
 report had the same fault: their logs hold the same 1,001 warnings.
+
+ECO
+---
+
+First run (d7b45d5). On the route's extraction with the four skew buffers
+estimated from placement, the stage read before repair:
+
+.. code-block:: text
+
+   eco: before repair
+   tns max -27.34
+   wns max -18.52
+   worst slack min 0.54
+   wire5513/A                            320.00  390.12  -70.12 (VIOLATED)
+   (13 pins over the slew limit)
+
+The repair was small. ``repair_design`` with its 15% margin found 86 slew
+pins and put 120 buffers on 70 nets and resized 18 cells. Setup repair
+found 2 endpoints inside its 10 ps margin and removed one buffer and
+swapped one cell's Vt. No hold buffer sat on a setup path. Hold repair put
+108 buffers on 107 scan-shift endpoints under the 12 ps margin (worst
++0.54 ps). In all, 251 cells changed and 471 nets lost their wires. The
+pin access check then took the wires of 4,974 kept nets as well, and the
+global route of the unwired nets had no overflow.
+
+.. list-table:: Detailed route of the first run, 12 threads
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Violations
+     - 28,373
+     - 2,261
+     - 1,165
+     - 123
+     - 70
+     - 60
+     - 59
+     - 59
+   * - Minutes
+     - 22.6
+     - 22.3
+     - 10.7
+     - 6.7
+     - 1.5
+     - 1.1
+     - 1.1
+     - 1.1
+
+The router then started its stubborn tiles pass, grew from 36.9 GB to
+49.0 GB resident and was killed by the kernel for memory, so no database
+was written. Of the 59 violations left after iteration 7, 22 involve the
+six clock nets with a non-default rule (``pclk``, ``clknet_0_pclk`` and
+the four trunk nets), mostly double spacing against VDD and VSS on M1 and
+M2 at their pins. None of these nets was changed by the repair: the pin
+access check had taken their wires, because a wire of each reached one of
+its pins away from the pin's access points. The rest are shorts
+and spacing on M2, most on nets of the new hold and slew buffers.
+
+Second run (d769660): the six non-default-rule clock nets keep their
+wires in the pin access check, and the route runs at 8 threads.
 
 Tree
 ----
