@@ -60,8 +60,8 @@ Stages
      - detailed route at 59 violations after iteration 7, then killed for
        memory in the router's stubborn tiles pass; no database (see ECO)
    * - ECO, second run
-     - d769660
-     - session 2, from 12:49, route at 8 threads
+     - bf8d996
+     - session 2, from 12:54, route at 8 threads
      - see ECO
 
 The skew stage first ran at 20e96e4 and read the route's SPEF with ``/`` as
@@ -132,14 +132,21 @@ The router then started its stubborn tiles pass, grew from 36.9 GB to
 49.0 GB resident and was killed by the kernel for memory, so no database
 was written. Of the 59 violations left after iteration 7, 22 involve the
 six clock nets with a non-default rule (``pclk``, ``clknet_0_pclk`` and
-the four trunk nets), mostly double spacing against VDD and VSS on M1 and
-M2 at their pins. None of these nets was changed by the repair: the pin
-access check had taken their wires, because a wire of each reached one of
-its pins away from the pin's access points. The rest are shorts
-and spacing on M2, most on nets of the new hold and slew buffers.
+the four trunk nets), mostly double spacing against VDD and VSS on
+M1 and M2 at the inputs of their ``BUFx16f`` buffers. None of these nets
+was changed by the repair or marked by the pin access check, so they kept
+their wires, and the vias in question are the route stage's own: in
+``9_route.odb`` the ``VIA12`` on ``clkbuf_0_clknet_trunk_1/A`` sits at
+(49.279, 200.824) to (49.307, 200.846), next to the rail at the cell's top
+edge, and the route stage ended with no violation. The ECO's router counts
+them at double spacing and did not clear them in five iterations in which
+it may rip them up. The rest are shorts and spacing on M2 between nets of
+the slots, several on nets of the new hold and slew buffers.
 
-Second run (d769660): the six non-default-rule clock nets keep their
-wires in the pin access check, and the route runs at 8 threads.
+Second run (bf8d996): the six non-default-rule clock nets lose their
+wires and are routed again with the changed nets, and the route runs at 8
+threads. A run at d769660 that instead kept them out of the pin access
+check was stopped at once, since they had not been marked by it.
 
 Tree
 ----
