@@ -139,8 +139,7 @@ their wires, and the vias in question are the route stage's own: in
 ``9_route.odb`` the ``VIA12`` on ``clkbuf_0_clknet_trunk_1/A`` sits at
 (49.279, 200.824) to (49.307, 200.846), next to the rail at the cell's top
 edge, and the route stage ended with no violation. The ECO's router counts
-them at double spacing and did not clear them in five iterations in which
-it may rip them up. The rest are shorts and spacing on M2 between nets of
+them at double spacing and left them through iterations 1 to 7. The rest are shorts and spacing on M2 between nets of
 the slots, several on nets of the new hold and slew buffers.
 
 Second run (bf8d996): the six non-default-rule clock nets lose their
