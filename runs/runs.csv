@@ -44,3 +44,6 @@ r24,fb8707a,groute (probe p7g2),-0.0065,-0.010,0.0103,2,,,,"p6 tree (RTL of 0d35
 r25,b1a2f43,placed,0.0000,0.000,,,,,92778,"rebuild for release 1.1 from a clean checkout and an empty build folder; RTL with the registered write choice; no failing endpoint at SS with ideal clocks; floorplan check 25 of 25 at 53.02%; cut report worst 48.7%; SLVT 1.9% (runs/r25_rebuild.rst)"
 r25,fb8707a,cts,0.0018,0.000,0.0092,,,,95166,"insertion 334.8 to 386.3 ps (mean 362.9), register skew 39.1 ps (105.8 ps with OCV and CRPR), ports within 25.9 ps, tree pin slew 89.1 ps at SS; SLVT 1.9%"
 r25,fb8707a,groute,-0.0110,-0.032,0.0092,0,,,97073,"three rounds of repair and route at 1.15x layer RC: routes 2 to 4 read -14.5, -60.1 and -11.0 ps after repairs to +30 ps; worst through a tree-stage hold buffer on the invalidation broadcast into slot 1; 3 slew pins over 320 ps; no overflow; SLVT 2.5%"
+r25,0e08bd8,route,,,,,0,,,"detailed route from 8_groute.odb at 12 threads, droute.tcl as at fb8707a: 0 violations after iteration 8 (55,823 13,613 12,079 564 63 14 13 13 0), 2 h 01 min, peak 34.9 GB (runs/r25_rebuild.rst)"
+r25,d7b45d5,skew,-0.0185,-0.061,,,,,,"route's own extraction read with | as divider: setup -18.5 ps, TNS 0.06 ns before the skew buffers; 4 buffers on 6 capture leaves of slot 1 (first run at 20e96e4 read the SPEF with / and missed 1,001 gated clock nets)"
+r25,d7b45d5,eco (first run),,,,0,59,,,"before repair -18.5 ps, TNS 0.03 ns, hold +0.5 ps, 13 slew pins; 120 slew buffers, 18 resized, 108 hold buffers, 251 cells and 471 nets changed, 4,974 kept nets rerouted for pin access; route at 12 threads 28,373 2,261 1,165 123 70 60 59 59, then killed for memory (49 GB) in the stubborn tiles pass; 22 of the 59 at kept non-default-rule clock vias; no database"
