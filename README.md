@@ -140,21 +140,31 @@ to DR-43).
 
 The skew stage now extracts the routed database in a session of its own,
 because extraction dropped the patch shapes of every wire in r23's skew
-database, and the ECO stage routes only the nets that its repair changes
-(runs/r24_eco_changed_nets.rst). That ECO stage has not yet run to its
-end: on r23 its route stood at 47,596 violations after the first
-iteration.
+database, and reads that SPEF with `|` as its hierarchy divider, since the
+slots' gated clock nets have a slash in their names (read with `/`, 1,001
+of them kept placement estimates, as in release 1.0's timing models and
+final clock report). The ECO stage routes only the nets that its repair
+changes, plus the kept nets whose pins its wires reach away from an access
+point (runs/r24_eco_changed_nets.rst).
 
 The rebuild for release 1.1 (run r25, runs/r25_rebuild.rst) started from
 a clean checkout of b1a2f43 and an empty build folder. Placed with ideal
 clocks it has no failing endpoint (r23 -194.2 ps). After the tree the mean
 insertion delay is 362.9 ps, register skew 39.1 ps and setup +1.8 ps. At
 global route it reads -11.0 ps (TNS 0.03 ns), hold +9.2 ps, no overflow and
-3 pins over the slew limit, short of the +30 ps aim: each route took 40 to
-90 ps back from paths that the repair before it had mended. The detailed
-route was running when this was written. The skew, ECO, Vt swap, final and
-sign-off stages have not run on this layout, and release 1.1 is not yet
-made.
+3 pins over the slew limit. The detailed route ended with no violation
+after nine iterations (2 h 01 min at 12 threads), and on its own
+extraction setup at SS reads -18.5 ps (TNS 0.06 ns), where r23 read
+-114.9 ps (30.3 ns). The skew stage put 4 buffers on 6 late capture
+leaves. The ECO stage's repair was small: 120 slew buffers, 18 resized
+cells, one buffer removed and one Vt swap for setup, and 108 hold buffers on scan-shift endpoints
+under the 12 ps margin, 251 cells in all. Its first run routed the changed
+nets and 4,974 kept nets down to 59 violations after seven iterations and
+was then killed for memory (49 GB at 12 threads) in the router's stubborn
+tiles pass. Of the 59, 22 sat at the kept vias of the six clock nets with
+a non-default rule, so the second run routes those nets again too, at 8
+threads. The Vt swap, final and sign-off stages have not run on this
+layout, and release 1.1 is not yet made.
 
 ## RTL freeze
 
