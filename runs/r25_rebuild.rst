@@ -61,8 +61,12 @@ Stages
        memory in the router's stubborn tiles pass; no database (see ECO)
    * - ECO, second run
      - bf8d996
-     - session 2, from 12:54, route at 8 threads
-     - see ECO
+     - session 2, 12:54 to 14:52, route at 8 threads
+     - 61 violations after iteration 6, then killed for memory in the
+       stubborn tiles pass again; no database (see ECO)
+
+The Vt swap, final and sign-off stages have not run on r25. The next run
+starts again at the ECO stage, from ``9_skew.odb``.
 
 The skew stage first ran at 20e96e4 and read the route's SPEF with ``/`` as
 the hierarchy divider. The slots' gated clock nets have a slash in their
@@ -145,7 +149,57 @@ the slots, several on nets of the new hold and slew buffers.
 Second run (bf8d996): the six non-default-rule clock nets lose their
 wires and are routed again with the changed nets, and the route runs at 8
 threads. A run at d769660 that instead kept them out of the pin access
-check was stopped at once, since they had not been marked by it.
+check was stopped at once, since they had not been marked by it. The
+repair was the same as in the first run (251 cells, 471 nets), and 4,980
+kept nets were routed again.
+
+.. list-table:: Detailed route of the second run, 8 threads
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - Violations
+     - 28,261
+     - 2,112
+     - 1,057
+     - 91
+     - 63
+     - 61
+     - 61
+   * - Minutes
+     - 31.4
+     - 30.9
+     - 15.4
+     - 9.3
+     - 1.9
+     - 1.6
+     - 1.6
+
+Only 2 of the 61 left after iteration 6 involve the non-default-rule nets,
+so routing them again cleared those vias. The 61 are shorts (36),
+end-of-line keep-outs (16) and spacing, on M2 (35), M3 (12), M4 (11) and
+M5 (2), mostly between nets of the slots and of the new buffers; 15 of the net
+pairs are the same as in the first run's last report. The router then
+started its stubborn tiles pass at iteration 7. Its memory went from
+34.3 GB at 20% of the pass to 43.1 GB at 30% and 49.0 GB resident when
+the kernel killed it, as at 12 threads. The pass's memory does not follow the thread
+count, so on this machine the stage must end before that pass or reach no
+violation before it.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+- Whether the 61 violations sit on nets that the repair changed or on
+  kept nets that the pin access check sent back to the router. The
+  database was lost with the process, and only the per-iteration reports
+  remain (kept outside the repository).
+- Timing after the ECO route: no ECO database was written.
 
 Tree
 ----

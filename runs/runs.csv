@@ -47,3 +47,4 @@ r25,fb8707a,groute,-0.0110,-0.032,0.0092,0,,,97073,"three rounds of repair and r
 r25,0e08bd8,route,,,,,0,,,"detailed route from 8_groute.odb at 12 threads, droute.tcl as at fb8707a: 0 violations after iteration 8 (55,823 13,613 12,079 564 63 14 13 13 0), 2 h 01 min, peak 34.9 GB (runs/r25_rebuild.rst)"
 r25,d7b45d5,skew,-0.0185,-0.061,,,,,,"route's own extraction read with | as divider: setup -18.5 ps, TNS 0.06 ns before the skew buffers; 4 buffers on 6 capture leaves of slot 1 (first run at 20e96e4 read the SPEF with / and missed 1,001 gated clock nets)"
 r25,d7b45d5,eco (first run),,,,0,59,,,"before repair -18.5 ps, TNS 0.03 ns, hold +0.5 ps, 13 slew pins; 120 slew buffers, 18 resized, 108 hold buffers, 251 cells and 471 nets changed, 4,974 kept nets rerouted for pin access; route at 12 threads 28,373 2,261 1,165 123 70 60 59 59, then killed for memory (49 GB) in the stubborn tiles pass; 22 of the 59 at kept non-default-rule clock vias; no database"
+r25,bf8d996,eco (second run),,,,0,61,,,"six non-default-rule clock nets routed again too; same repair (251 cells, 471 nets), 4,980 kept nets rerouted; route at 8 threads 28,261 2,112 1,057 91 63 61 61, then killed for memory (49 GB) in the stubborn tiles pass again; 2 of the 61 on the non-default-rule nets; no database"
