@@ -162,9 +162,14 @@ under the 12 ps margin, 251 cells in all. Its first run routed the changed
 nets and 4,974 kept nets down to 59 violations after seven iterations and
 was then killed for memory (49 GB at 12 threads) in the router's stubborn
 tiles pass. Of the 59, 22 sat at the kept vias of the six clock nets with
-a non-default rule, so the second run routes those nets again too, at 8
-threads. The Vt swap, final and sign-off stages have not run on this
-layout, and release 1.1 is not yet made.
+a non-default rule, so the second run routed those nets again too, at 8
+threads. That cleared all but 2 of them, but the route stood at 61
+violations after iteration 6 and the stubborn tiles pass took the process
+to 49 GB again, where it was killed. The pass's memory does not follow the
+thread count, so on this machine the ECO route must end before that pass
+or reach no violation before it. No ECO database exists yet. The Vt swap,
+final and sign-off stages have not run on this layout, and release 1.1 is
+not yet made.
 
 ## RTL freeze
 
