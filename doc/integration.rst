@@ -417,7 +417,10 @@ three corners, as it does in sign-off. Its hierarchy divider is ``|``, not
 (for example ``clknet_u_walker.slot[9].u_slot/u_clock_gate.u_icg_leaf5``).
 A reader that splits those names at the slash misses about 1,000 clock
 nets, as OpenSTA did with ``/`` (STA-1650) in release 1.0's timing models
-and clock report. In OpenSTA, ``sta::set_path_divider |`` before
+and clock report. Rebuilt from release 1.0's layout with ``|``, the models
+differ in 17 or 18 values a corner, all on ``scan_in`` arcs and the clock's
+tree path, by at most 13.7 ps (SS); the functional port arcs are
+unchanged. In OpenSTA, ``sta::set_path_divider |`` before
 ``read_spef`` reads the file as written.
 
 The two SDC files are the block's own constraints for each mode, as applied

@@ -255,3 +255,26 @@ What was not checked
 - The scan mode was not timed at global route.
 - The detailed route did not finish in this session and must run again
   from ``8_groute.odb`` in the next.
+
+Views and the SPEF divider
+--------------------------
+
+The views stage now writes its SPEF with ``|`` as the divider, and the
+timing models, ``make check-views`` and ``make check-clock-final`` read it
+so (b9e4afe). We ran ``flow/views.tcl``, ``flow/timing_model.tcl`` at SS,
+TT and FF and ``scripts/check_views.tcl`` of that commit on release 1.0's
+final database (r23), in a scratch folder. No STA-1650 was raised (1,001 in
+each of release 1.0's model logs), ``check_views`` passed with 42 items,
+and the models differ from release 1.0's in 17 (SS) and 18 (TT, FF) values:
+
+.. code-block:: text
+
+   ss 17 values changed, max 13.6572 ps
+   tt 18 values changed, max 8.14076 ps
+   ff 18 values changed, max 7.42879 ps
+
+The changed values are the setup and hold arcs of ``scan_in`` pins whose
+first flop sits behind a slot's clock gate, and the clock's tree path
+(428.9 to 430.1 ps at SS). The port arcs of the functional mode come from
+registers on ungated leaves and did not change.
+
