@@ -278,3 +278,32 @@ first flop sits behind a slot's clock gate, and the clock's tree path
 (428.9 to 430.1 ps at SS). The port arcs of the functional mode come from
 registers on ungated leaves and did not change.
 
+Probe: a few nets routed again on the unchanged layout
+------------------------------------------------------
+
+To separate the ECO session's own effect from the repair's, a scratch
+script (not in the flow) loaded ``9_skew.odb``, removed the wires of 29
+nets named in the second run's last report (the others were new nets or
+did not match), ran the ECO stage's global route, ``pin_access`` and
+``detailed_route -no_pin_access`` at 8 threads, and stopped after
+iteration 4:
+
+.. code-block:: text
+
+   Number of violations = 460     (iteration 0, 23.5 min)
+   Number of violations = 54
+   Number of violations = 46
+   Number of violations = 35
+   Number of violations = 32      (49 min in all)
+
+None of the 32 left (24 spacing, 5 shorts, 3 end-of-line keep-outs)
+involves one of the 29 nets. 20 of them sit at the kept vias of the
+non-default-rule clock nets, against the rails or their neighbours, at the
+same places as in the first ECO run, on a layout
+that the route stage had left with no violation. So the router of a
+session that routes into kept wires judges those vias differently from the
+route stage, and rerouting those nets (as the second run does) is needed.
+The probe also shows that an iteration over the whole block costs about
+20 minutes at 8 threads however few nets are unrouted, so a clean-up round
+of the ECO route costs about an hour.
+
