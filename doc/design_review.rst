@@ -166,10 +166,10 @@ now settles each.
        specification states how each forwarded descriptor matches
      - bench ``invalidate`` (root-complex IOTLB model)
    * - 6
-     - A page request with last 1 dropped on overflow is never answered, so
-       the device waits for ever
+     - A page request with last 1 dropped on overflow or by an error
+       response on its write is never answered, so the device waits for ever
      - The unit forwards a Success page group response for it on ``rc_inv``
-     - bench ``page_requests``
+     - bench ``page_requests`` (overflow) and ``errors`` (write error)
 
 Review of the slot output revision
 ----------------------------------

@@ -147,7 +147,7 @@ module invalidation_engine
             end
             DESCRIPTOR_PASID_IOTLB: begin
                 decoded.check_did = 1'b1;
-                decoded.check_pasid = (granularity == 2'd0) || (granularity == 2'd1);
+                decoded.check_pasid = 1'b1;
                 decoded.check_address = (granularity == 2'd1);
             end
             default: begin

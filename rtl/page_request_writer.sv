@@ -169,14 +169,21 @@ module page_request_writer
                 end
 
                 P_WRITE_WAIT: begin
+                    // A last request lost to an error response is answered
+                    // here, as on overflow, since software never sees it.
                     if (write_done) begin
                         if (write_response[1]) begin
                             set_write_error <= 1'b1;
+                            if (held_last) begin
+                                state <= P_GROUP;
+                            end else begin
+                                state <= P_IDLE;
+                            end
                         end else begin
                             queue_tail <= tail_next;
                             set_pending <= 1'b1;
+                            state <= P_IDLE;
                         end
-                        state <= P_IDLE;
                     end
                 end
 
