@@ -166,16 +166,24 @@ start. The Interface specification (section Caches) allows only the leaf
 reads when every non-leaf entry is cached, so the start must never lie above
 the lowest cached level of the walk's address.
 
-Each cache keeps a start table of 32 two-bit entries, indexed by the low
-three bits of the DID and PASID mix and address bits 31:30 (the 1 GB
-region). A fill that is written lowers its entry to the fill's level when
+The first-level cache keeps a start table of 32 two-bit entries, indexed by
+the low three bits of the DID and PASID mix and address bits 31:30 (the 1 GB
+region). The second-level cache keeps 64, and its index adds one bit that
+tells a walk of a final guest page from a walk of a first-level table
+address. A fill that is written lowers its entry to the fill's level when
 that is lower; nothing else raises an entry but a clear, which sets every
 entry to level 4 together with the way valid bits. A cached entry of level
-2 or 3 lowered the table entry of its own DID, PASID and 1 GB region when it
-was written, and every address that it covers has that index; level 4 is
-the highest start anyway. So the start never lies above the lowest cached
-entry of an address. It can lie below, after an eviction or when two
-domains or regions share an index. Either costs probe cycles but never a paging read. A first
+2 or 3 lowered the table entry of its own DID, PASID, walk kind and 1 GB
+region when it was written, and every address that it covers has that
+index; level 4 is the highest start anyway. So the start never lies above
+the lowest cached entry of an address for walks of its kind. It can lie
+below, after an eviction or when two domains or regions share an index,
+which costs probe cycles but never a paging read. It can lie above an entry
+cached by a walk of the other kind, which costs one paging read that the
+cache would have saved. The table pages of a nested domain are usually
+mapped by 4 KB second-level pages, while its data may sit in 2 MB or 1 GB
+pages of the same region. With one entry for both kinds, every data walk of
+that region started at level 2 and climbed once or twice. A first
 table, one level per DID bits 3:0 set by the last hit or fill, started
 above cached entries after a larger-page walk of the same index (bench run
 ``leaf_reads``).
@@ -186,10 +194,9 @@ lookup or masking (about 240 ps of the worst path after the tree in run
 r22). The read cycle then holds the table read, the key masking and the set
 function in front of the macro address.
 
-On the bench the table keeps the workload interval at 5.10 cycles and the
-large-page interval at 5.15. A scratch bench run (not kept) with domains
-chosen to share table entries reached 5.94 cycles (71 against 64); the bench's workload does
-not do that, and the figure stands as a known weakness of the table size.
+The bench run ``large_pages`` measures the interval over 64 distinct large
+pages a case, with data regions that share their table entry with the table
+pages and regions that do not (README, section Targets and results).
 
 Walk slots and size
 -------------------

@@ -16,11 +16,13 @@ module paging_cache
     input  logic [15:0]                                   probe_did,
     input  logic [19:0]                                   probe_pasid,
     input  logic [47:12]                                  probe_address,
+    input  logic                                          probe_final,
     output logic                                          fill_ready,
     input  logic                                          fill_take,
     input  logic [15:0]                                   fill_did,
     input  logic [19:0]                                   fill_pasid,
     input  logic [47:12]                                  fill_address,
+    input  logic                                          fill_final,
     input  logic [2:0]                                    fill_level,
     input  logic [39:0]                                   fill_pointer,
     input  logic [3:0]                                    fill_permissions,
@@ -54,6 +56,7 @@ module paging_cache
         logic [15:0]  did;
         logic [19:0]  pasid;
         logic [47:12] address;
+        logic         final_address;
     } probe_t;
 
     // Each level owns its own sets: level 2 the upper 32, level 3 and level 4
@@ -90,11 +93,20 @@ module paging_cache
     // Start entries are indexed by the low bits of the DID and PASID mix and
     // of the 1 GB region, taken whole rather than folded, so that eight
     // consecutive DIDs and four consecutive regions get separate entries.
-    function automatic logic [4:0] start_index(input logic [15:0] did, input logic [19:0] pasid,
-                                               input logic [47:12] address);
+    // Second-level walks of first-level tables keep entries apart from
+    // those of final guest pages. Otherwise the 4 KB mappings of the table
+    // pages pull every large data page of their region down to level 2.
+    localparam int START_BITS = FIRST_LEVEL ? 5 : 6;
+
+    function automatic logic [START_BITS-1:0] start_index(input logic final_address, input logic [15:0] did,
+                                                          input logic [19:0] pasid, input logic [47:12] address);
         logic [2:0] mix;
         mix = did[2:0] ^ (FIRST_LEVEL ? pasid[2:0] : 3'b000);
-        return {mix, address[31:30]};
+        if (FIRST_LEVEL) begin
+            return START_BITS'({mix, address[31:30]});
+        end else begin
+            return START_BITS'({final_address, mix, address[31:30]});
+        end
     endfunction
 
     // Levels 2, 3 and 4 differ in bits 1:0, and bit 2 is set for level 4
@@ -137,7 +149,7 @@ module paging_cache
     assign read_way[3] = way_t'(high_read_data[255:128]);
 
     logic [3:0] way_valid [64];
-    logic [1:0] start_level [32];    // lowest level filled since the last clear
+    logic [1:0] start_level [2**START_BITS];    // lowest level filled since the last clear
 
     // PROBE QUEUE
     logic                 compare_valid;
@@ -171,7 +183,7 @@ module paging_cache
         .clk        (clk),
         .reset      (reset),
         .in_valid   (probe_take),
-        .in_data    ({probe_slot, probe_did, probe_pasid, probe_address}),
+        .in_data    ({probe_slot, probe_did, probe_pasid, probe_address, probe_final}),
         .ready      (probe_ready),
         .head_valid (queued_valid),
         .head_data  ({queued_slot, queued_key}),
@@ -186,7 +198,8 @@ module paging_cache
     logic [2:0] queued_start;
     key_t       start_key;
 
-    assign queued_start = start_of(start_level[start_index(queued_key.did, queued_key.pasid, queued_key.address)]);
+    assign queued_start = start_of(start_level[start_index(queued_key.final_address, queued_key.did,
+                                                           queued_key.pasid, queued_key.address)]);
     assign start_key = masked_key(queued_start, queued_key.did, queued_key.pasid, queued_key.address);
 
     // PROBE COMPARE
@@ -282,7 +295,8 @@ module paging_cache
     logic [3:0]                 pending_permissions;
     logic [GENERATION_BITS-1:0] pending_generation;
     logic [5:0]                 pending_set;
-    logic [4:0]                 pending_start;
+    logic                       pending_final;
+    logic [START_BITS-1:0]      pending_start;
     logic [5:0]                 fill_set;
     logic [3:0]                 fill_set_valid;
     logic                       fill_current;
@@ -296,7 +310,7 @@ module paging_cache
     assign fill_ready = (fill_state == F_IDLE);
     assign fill_load = fill_take;
     assign pending_set = set_of(pending_key);
-    assign pending_start = start_index(pending_key.did, pending_key.pasid, pending_key.address);
+    assign pending_start = start_index(pending_final, pending_key.did, pending_key.pasid, pending_key.address);
     assign fill_current = (pending_generation == generation) & ~flush;
     assign fill_port = (fill_state == F_READ) | (fill_state == F_WRITE);
 
@@ -309,6 +323,7 @@ module paging_cache
 
     always_ff @(posedge pending_clock) begin
         pending_key <= masked_key(fill_level, fill_did, fill_pasid, fill_address);
+        pending_final <= fill_final;
         pending_pointer <= fill_pointer;
         pending_permissions <= fill_permissions;
         pending_generation <= fill_generation;
@@ -374,7 +389,7 @@ module paging_cache
             for (int s = 0; s < 64; s++) begin
                 way_valid[s] <= 4'h0;
             end
-            for (int d = 0; d < 32; d++) begin
+            for (int d = 0; d < 2**START_BITS; d++) begin
                 start_level[d] <= 2'b00;
             end
         end else begin
@@ -388,7 +403,12 @@ module paging_cache
                     fill_state <= F_COMPARE;
                 end
                 F_COMPARE: begin
+                    // A duplicate still lowers the start entry, since the
+                    // entry may have been cached by a walk of the other kind.
                     if ((|duplicate) || !fill_current) begin
+                        if ((|duplicate) && fill_current && (pending_key.level < start_of(start_level[pending_start]))) begin
+                            start_level[pending_start] <= pending_key.level[1:0];
+                        end
                         fill_state <= F_IDLE;
                     end else begin
                         way_valid[fill_set][chosen_victim] <= 1'b0;
@@ -414,7 +434,7 @@ module paging_cache
                 for (int s = 0; s < 64; s++) begin
                     way_valid[s] <= 4'h0;
                 end
-                for (int d = 0; d < 32; d++) begin
+                for (int d = 0; d < 2**START_BITS; d++) begin
                     start_level[d] <= 2'b00;
                 end
             end
