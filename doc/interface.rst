@@ -47,6 +47,10 @@ A request is transferred on a cycle with ``rc_req_valid`` and
 cycles, so ``rc_req_ready`` is never high in two consecutive cycles. It is
 also low while no walk slot is free.
 
+On ``rc_req``, ``rc_cpl``, ``rc_prq`` and ``rc_inv``, a valid that is high
+stays high, with its payload unchanged, until the transfer. This binds the
+root complex as well as the unit.
+
 .. list-table::
    :header-rows: 1
 
@@ -122,7 +126,9 @@ request of a given tag outstanding.
      - 16
      - Domain ID of the PASID table entry, whenever that entry was read or
        found in the PASID cache with P set, also when the walk faults
-       later. Zero when no such entry was obtained
+       later. Zero when no such entry was obtained. A fault at steps 1 to
+       4 carries the DID and nested flag of a PASID-cache hit on the
+       request's source ID and PASID, and zero without one
    * - ``rc_cpl_nested``
      - 1
      - PGTT of that entry is 3 (nested), zero when there is no such entry
@@ -136,7 +142,8 @@ Page requests (rc_prq)
 
 A page request is transferred with ``rc_prq_valid`` and ``rc_prq_ready``
 high. ``rc_prq_ready`` is high for one cycle and then low while that
-request is handled, so page requests are taken one at a time. A request
+request is handled, so page requests are taken one at a time. While no
+request is being handled, it may be high in any cycle. A request
 carries ``rc_prq_sid`` (16), ``rc_prq_pasid_valid``,
 ``rc_prq_pasid`` (20), ``rc_prq_addr`` (52, address bits 63:12),
 ``rc_prq_read``, ``rc_prq_write``, ``rc_prq_exec``, ``rc_prq_priv``,
@@ -251,7 +258,9 @@ unless given.
      - GCMD
      - WO
      - TE bit 31 (translation enable, level), SRTP bit 30 (set root table
-       pointer, one-shot), QIE bit 26 (queued invalidation enable, level)
+       pointer, one-shot), QIE bit 26 (queued invalidation enable, level).
+       A request accepted before a GCMD write completes may use the old or
+       the new TE and root table address. One accepted after it uses the new
    * - 0x01C
      - GSTS
      - RO
@@ -320,7 +329,13 @@ unless given.
 
 Writes to IQT, IQA and PQA while the queue is enabled take effect at once.
 Software must not move a live queue. Clearing GCMD.QIE stops fetching and
-keeps IQH.
+keeps IQH. A descriptor already fetched is still processed, and IQH moves
+past it.
+
+A status bit that hardware sets (IQE, WSE, IWC, PPR, PRO, PWE) is set within
+8 core cycles of the transfer that causes it. That transfer is the R or B
+transfer, the last ``rc_cpl`` or ``rc_inv_done`` that a wait needs, or the
+acceptance of a dropped page request.
 
 Interrupt
 ---------
@@ -377,7 +392,9 @@ reads would have returned when the entry was filled.
    guest-physical address and is translated by a second-level walk that
    needs read permission (fault codes of the second-level walk), and the
    final guest-physical address is translated by a second-level walk for
-   the requested access.
+   the requested access. With PGTT 3 the first-level leaf gets its Accessed
+   and Dirty update before the second-level walk of the final address, so
+   a fault of that walk can follow the update.
 
 First-level walk. ``iova[63:47]`` must all equal bit 47, else fault 0x12.
 This is checked before any first-level table is read, also before the
@@ -552,10 +569,15 @@ An entry filled from a good read stays cached until the cache is cleared or a
 later fill of the same set takes its way as victim. A fill takes a free way
 when the set has one. A translation whose context, PASID and non-leaf entries
 are all cached reads only its leaf entries: one read for first-level or
-second-level translation, two for nested, none for pass-through. A walk that
+second-level translation, two for nested, none for pass-through. The one
+exception is a second-level non-leaf entry that was cached by the walk of a
+first-level table address and not yet met by the walk of a final guest
+page. The first such walk through it reads that entry again. A walk that
 no descriptor matches is never restarted. The same DID and PASID must not be
 used by a first-level-only and a nested PASID entry at once, because they
 would share first-level cache entries whose pointers mean different things.
+Every PASID entry with a given DID must have the same SLPTR, and every one
+with a given DID and PASID the same FLPTR.
 
 An entry is cached only from a read that returned OKAY and that passed its
 checks, so faults are never cached. A context or PASID entry that is not
@@ -575,7 +597,9 @@ fetched and then rejected.
 The type is in bits 3:0. Granularity (G) is in bits 5:4, DID in bits 31:16,
 PASID in bits 51:32, address mask (AM) in bits 69:64 and address in bits
 127:76 (address bits 63:12). A page-selective range covers ``2^AM`` pages
-from the address with its low AM page bits cleared.
+from the address with its low AM page bits cleared. The range must cover
+every large page that it changes (AM at least 9 for a 2 MB page, 18 for
+1 GB), as in VT-d.
 
 .. list-table::
    :header-rows: 1
@@ -657,7 +681,9 @@ Invalidation wait (type 0x5): bit 4 IF, bit 5 SW, status data in bits
 63:32, status address in bits 127:66 (address bits 63:2). At the fetch of
 the wait, it takes a snapshot of the requests accepted so far whose
 completions have not been taken, and of the forwarded descriptors and page
-group responses produced so far that are not done yet. It completes once
+group responses produced so far that are not done yet. The snapshot holds
+every request accepted before ARVALID of the wait's fetch rises, and may
+hold those accepted up to its R transfer. It completes once
 every request in the snapshot has had its completion taken on ``rc_cpl``
 and every descriptor in the snapshot has been acknowledged on
 ``rc_inv_done``. Then, with SW 1, the status data is written to the status
@@ -688,7 +714,8 @@ after a BRESP of OKAY, and PRS.PPR is set. The queue is full when PQT plus
 and sets PRS.PRO. If it had ``last`` 1, the unit forwards a page group
 response for it on ``rc_inv`` with response code Success, counted like
 any forwarded descriptor. An error response on the write drops the request
-and sets PRS.PWE.
+and sets PRS.PWE, and a dropped request with ``last`` 1 gets a page group
+response in the same way.
 
 .. list-table:: Page request descriptor
    :header-rows: 1
@@ -702,7 +729,7 @@ and sets PRS.PWE.
    * - 31:16
      - Source ID
    * - 51:32
-     - PASID
+     - PASID, ``rc_prq_pasid`` as given, also when PASID present is 0
    * - 52
      - Execute requested
    * - 53
@@ -734,7 +761,7 @@ and sets PRS.PWE.
    * - 31:16
      - Source ID
    * - 51:32
-     - PASID
+     - PASID, ``rc_prq_pasid`` as given, also when PASID present is 0
    * - 72:64
      - Page request group index
    * - other
@@ -772,8 +799,9 @@ the APB master is in reset too.
 After ``rst_n`` rises, ``rc_req_ready`` rises within 6 core cycles. The
 APB side serves accesses again once it has seen the core out of reset,
 which takes at most 3 ``pclk`` cycles plus 6 core cycles. An APB access
-that starts while ``rst_n`` is low or in the first ``pclk`` cycle after it
-rises completes with ``apb_pslverr`` 1. One that starts after the window
+that starts (the first ``pclk`` edge with ``apb_psel`` high) while
+``rst_n`` is low completes with ``apb_pslverr`` 1. One that starts after the
+window
 completes normally, and one in between may do either. A core reset that
 falls while an access waits for the core completes that access with
 ``apb_pslverr`` 1, unless the bridge has already seen the acknowledge, in
