@@ -72,6 +72,8 @@ $(OUT)/hash/skew.md5: $(OUT)/9_route.odb flow/skew.tcl flow/extract.tcl $(FLOW) 
 	$(input_hash)
 $(OUT)/hash/eco.md5: $(OUT)/9_skew.odb flow/eco.tcl flow/hold.tcl $(FLOW) FORCE
 	$(input_hash)
+$(OUT)/hash/eco_route.md5: $(OUT)/9_eco_guides.odb flow/eco_route.tcl $(FLOW) FORCE
+	$(input_hash)
 $(OUT)/hash/extract.md5: $(OUT)/9_eco.odb flow/extract.tcl flow/settings.tcl FORCE
 	$(input_hash)
 $(OUT)/hash/swap.md5: $(OUT)/9_eco.odb $(OUT)/9_eco_rcx.spef flow/vt_swap.tcl $(FLOW) FORCE
@@ -121,8 +123,13 @@ $(OUT)/9_skew.odb: $(OUT)/hash/skew.md5
 	DATABASE=$(OUT)/9_route.odb SPEF=$(OUT)/9_route.spef $(OPENROAD) flow/extract.tcl > $(LOGS)/9_route_extract.log 2>&1 || (tail -60 $(LOGS)/9_route_extract.log; exit 1)
 	$(ROUTE_OPENROAD) flow/skew.tcl > $(LOGS)/9_skew.log 2>&1 || (tail -60 $(LOGS)/9_skew.log; exit 1)
 
-$(OUT)/9_eco.odb: $(OUT)/hash/eco.md5
-	$(ROUTE_OPENROAD) flow/eco.tcl > $(LOGS)/9_eco.log 2>&1 || (tail -60 $(LOGS)/9_eco.log; exit 1)
+# The ECO stage repairs and routes the changed nets globally, and the stage
+# after it routes the whole block from the guides.
+$(OUT)/9_eco_guides.odb: $(OUT)/hash/eco.md5
+	$(OPENROAD) flow/eco.tcl > $(LOGS)/9_eco.log 2>&1 || (tail -60 $(LOGS)/9_eco.log; exit 1)
+
+$(OUT)/9_eco.odb: $(OUT)/hash/eco_route.md5
+	$(ROUTE_OPENROAD) flow/eco_route.tcl > $(LOGS)/9_eco_route.log 2>&1 || (tail -60 $(LOGS)/9_eco_route.log; exit 1)
 	tclsh scripts/check_library.tcl $(OUT)/9_eco.v $(LIBRARY) | tee $(OUT)/reports/library_eco.txt
 
 # The routed ECO database is extracted in a session of its own, since
