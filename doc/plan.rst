@@ -830,20 +830,19 @@ after ``sta::network_changed``, so the skew stage only inserts the buffers
 and writes its database, and the ECO stage reads it in a new session, where
 hold on the delayed registers is repaired with the rest.
 
-Rerouting only the changed nets did not work here: with new guides for every
-net, the detailed router treated the kept wires as conflicts (2,164,012
-violations 30% into its first iteration on r23, at 42 GB). The stage
-therefore removes every signal wire after legalization and routes the whole
-block again, global route and detailed route with the settings of the route
-stages, for up to 15 iterations, ending early when no violation is left. On
-r23 it routed clean in eight iterations (1 h 51 min at 12 threads), but
-sign-off's DRC then found six rule classes that the route stage's layout did
-not break (V1 enclosure by M2 and corner spacing on M2 and M3 the most), and
-LVS 7 M2 wire ends of the database missing from the GDS. The ECO's DEF has
-no patch shapes, where the route stage's DEF had 185,349: the stage wrote
-its database after extract_parasitics, which drops the detailed router's
-patches from the wires (sign-off's routing check says so in a note). The
-stage now writes its database before extraction.
+The stage then removes every signal wire and routes the whole block again
+from guides, in a stage of its own (``9_eco``, flow/eco_route.tcl) with the
+route stage's settings and iteration count. Every net that the repair left
+alone keeps the route stage's guide, saved as text before the guides are
+cleared, so that its wire takes the same course. The changed nets get a
+global route over the capacity that the kept wires leave, before the wires
+are removed. A route of only the changed nets inside the kept wires does
+not serve on this layout. The detailed router stops with DRT-1231 on pins
+of kept wires unless their nets are routed again, and on r25 it held about
+60 violations between new and kept nets and was then killed for memory in
+its stubborn tiles pass, twice (runs/r25_rebuild.rst). The database is
+written before extraction, since extract_parasitics drops the detailed
+router's patch shapes from the wires.
 
 The resizer estimates every net that it touches from placement, and with the
 platform's signal wire RC those estimates are low on this strip. On the
@@ -873,17 +872,10 @@ from -65.8 ps to -22.3 ps and TNS from 7.24 ns to 0.09 ns, with hold +1.2
 ps and SLVT at 8.7% (runs/r23_vt_swap.rst). What it cannot reach needs a
 larger driver or a buffer, that is, a routing change.
 
-A route of the whole block does not serve for that change. On r23 the ECO
-repair ran once more on the swapped database with extracted parasitics
-and brought every path to +3.2 ps and the five slew nets under the limit,
-but the new route slowed other nets by as much: -71.6 ps before and -47.9
-ps after a second Vt swap, with 11 slew pins on other nets
-(runs/r23_fix_reroute.rst). The last fixes therefore need a route of the
-changed nets inside the kept wires. On a reloaded database the detailed
-router stops with DRT-1231 on a few pins of kept wires, even with no
-change, and goes on when such a net is routed again with the changed
-nets. A probe with the slew fixes got to 26 violations that way and was
-stopped before it finished.
+A route of the whole block moves single nets by tens of picoseconds. On
+r23 a repair that brought every path to +3.2 ps read -71.6 ps after such a
+route (runs/r23_fix_reroute.rst). The guides of the unchanged nets are kept
+for that reason, and the margins of the repair are set against it.
 
 ASAP7's technology LEF has no antenna rules, so no diodes are inserted.
 After routing every row is closed with plain filler cells of the three Vts,
@@ -897,7 +889,7 @@ so they stay empty cells that sign-off treats as black boxes.
 
 Every stage writes its database, and make reruns a stage when the content of
 one of its inputs changes: ``7_cts``, ``8_groute``, ``9_route``, ``9_skew``,
-``9_eco``, ``9_swap`` and ``10_final``, then ``10_final.gds``.
+``9_eco_guides``, ``9_eco``, ``9_swap`` and ``10_final``, then ``10_final.gds``.
 
 The block is one flat level, so there is no flat timing across a hierarchy to
 run. Sign-off's timing already reads the whole layout.
