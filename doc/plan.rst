@@ -940,5 +940,16 @@ interval of the common translation went from 5.10 to 5.24 cycles at 12
 slots. The outline stays frozen. The RTL of b1a2f43 synthesizes to 85,242
 cells, which fill 53.02% of the core at the start of placement (r25).
 
+At commit fcee0f5 it was mended for two rules of the Interface
+specification that the ports broke. A PASID-based IOTLB invalidate with G
+2 or 3 compared only the DID at the slots, so it restarted the walks of
+every PASID of its domain, and a page request with last 1 that an error
+response dropped got no page group response. At commit 6aff3e6 the
+second-level start table was split by walk kind (section Paging-cache
+start level), because large data pages that shared a table entry with the
+4 KB table pages of their domain were probed from level 2. The cycle
+counts are unchanged. The RTL of 6aff3e6 synthesizes to 85,771 cells,
+which fill 53.12% of the core at the start of placement (r26).
+
 An RTL change from here on needs a reason from a report, a review finding
 or a failing test, and its commit and run record name that reason.

@@ -96,80 +96,36 @@ supply pins, SPEF and the SDC of each mode. The views are built, not
 committed, and `make check-views` passed on the views of this layout. doc/integration.rst
 describes the views and how the block connects.
 
-## Toward release 1.1
+## Layout of the current RTL
 
-Release 1.1 is to close setup and slew at their causes before the route
-and be signed off from an empty build folder. The RTL changed at commit
-bfdce4b for the causes that the r23 runs showed (runs/r24_rtl_at_cause.rst):
-every slot arbiter sits at mid-height of the slot column, the paging-cache
-and restart lookup ports register their choice, the lookup result bus
-starts from a register, and the read path looks its beats up as they
-arrive. Placed with ideal clocks, the changed RTL reads -53.4 ps (TNS
-0.79 ns, 48 endpoints) against -194.2 ps on r23, within the 5% of the
-period that the RTL must meet there, and -34.5 ps (19 endpoints) once the
-paging caches' probe queues took two entries (commit 0d35450). The bench passes with 5.24 cycles
-between completions at 12 slots (62.9 against 64).
+The RTL changed after release 1.0 in two steps. First, at commits bfdce4b,
+0d35450 and b1a2f43, for the setup misses of release 1.0: every slot
+arbiter sits at mid-height of the slot column, the paging-cache, restart
+lookup and write ports register their choice, and the lookup result bus
+starts from a register (runs/r24_rtl_at_cause.rst). The rebuild of that RTL
+(run r25, runs/r25_rebuild.rst) placed with no failing endpoint and routed
+with no violation, but its ECO route was killed for memory twice, and its
+build folder is gone. Second, at commits fcee0f5 and 6aff3e6, for two
+defects at the ports and for large-page throughput: a PASID-based IOTLB
+invalidate with G 2 or 3 now compares the PASID at the slots as well as the
+DID, a page request with last 1 that an error response drops gets a page
+group response as on overflow, and the second-level start table keeps
+walks of final guest pages apart from walks of first-level table
+addresses (doc/plan.rst, section Paging-cache start level).
 
-The wire RC that repair uses was set from a correlation of estimates with
-extraction on r23's routed database (runs/r23_correlation.rst): the global
-route stage estimates at 1.15 times the platform's layer RC and keeps
-30 ps of setup margin, 15% of slew and 10% of capacitance, since the route
-moved single endpoints by a deviation of 21.1 ps against that estimate.
-Placement repair stays on the platform's RC, because repair on 1.10 times
-it placed worse at either reading (probe p5 of runs/r24_rtl_at_cause.rst).
-
-The clock tree is now LVT throughout, with a shorter trunk and four tree
-levels (runs/r24_clock_tree.rst). On the placement of the RTL of 0d35450
-its mean insertion delay at SS is 361 ps (502 ps on r23), register skew
-36.2 ps (100.9 ps with OCV and CRPR), port registers within 23.2 ps of
-the mean, and setup after the tree reads -15.2 ps (TNS 0.03 ns; r23
--201.0 ps and 46.5 ns), hold +2.1 ps.
-
-At global route on the RTL of bfdce4b (runs/r24_global_route.rst) the
-layout had no overflow, but setup read -65.5 ps on the calibrated estimates
-and 8 pins were over the slew limit, against the aims of +30 ps and none
-within 15% of the limit. The paging caches' probe queues then took two
-entries, so their `ready` comes from a flop (commit 0d35450), and that
-layout read -37.1 ps. Every route after a repair took about 36 ps back
-from the endpoints that the repair had mended, so the stage now alternates
-repair and route three times and removes hold buffers that sit on setup
-paths (commit fb8707a). On the same tree that reached -6.5 ps after two
-rounds (probe p7g2), with the write chain as the worst path. The AW and W
-port therefore registers its choice too (commit b1a2f43; review rows DR-39
-to DR-43).
-
-The skew stage now extracts the routed database in a session of its own,
-because extraction dropped the patch shapes of every wire in r23's skew
-database, and reads that SPEF with `|` as its hierarchy divider, since the
-slots' gated clock nets have a slash in their names (read with `/`, 1,001
-of them kept placement estimates, as in release 1.0's timing models and
-final clock report). The ECO stage routes only the nets that its repair
-changes, plus the kept nets whose pins its wires reach away from an access
-point (runs/r24_eco_changed_nets.rst).
-
-The rebuild for release 1.1 (run r25, runs/r25_rebuild.rst) started from
-a clean checkout of b1a2f43 and an empty build folder. Placed with ideal
-clocks it has no failing endpoint (r23 -194.2 ps). After the tree the mean
-insertion delay is 362.9 ps, register skew 39.1 ps and setup +1.8 ps. At
-global route it reads -11.0 ps (TNS 0.03 ns), hold +9.2 ps, no overflow and
-3 pins over the slew limit. The detailed route ended with no violation
-after nine iterations (2 h 01 min at 12 threads), and on its own
-extraction setup at SS reads -18.5 ps (TNS 0.06 ns), where r23 read
--114.9 ps (30.3 ns). The skew stage put 4 buffers on 6 late capture
-leaves. The ECO stage's repair was small: 120 slew buffers, 18 resized
-cells, one buffer removed and one Vt swap for setup, and 108 hold buffers on scan-shift endpoints
-under the 12 ps margin, 251 cells in all. Its first run routed the changed
-nets and 4,974 kept nets down to 59 violations after seven iterations and
-was then killed for memory (49 GB at 12 threads) in the router's stubborn
-tiles pass. Of the 59, 22 sat at the kept vias of the six clock nets with
-a non-default rule, so the second run routed those nets again too, at 8
-threads. That cleared all but 2 of them, but the route stood at 61
-violations after iteration 6 and the stubborn tiles pass took the process
-to 49 GB again, where it was killed. The pass's memory does not follow the
-thread count, so on this machine the ECO route must end before that pass
-or reach no violation before it. No ECO database exists yet. The Vt swap,
-final and sign-off stages have not run on this layout, and release 1.1 is
-not yet made.
+The current RTL is being laid out as run r26 (runs/r26_rebuild.rst), from a
+clean checkout and an empty build folder, with the wire RC scale, margins
+and clock tree of the release 1.1 work (runs/r23_correlation.rst,
+runs/r24_clock_tree.rst). Placed with ideal clocks it reads -44.7 ps on one
+endpoint, within the 5% of the period. After the tree the mean insertion
+delay is 365.6 ps, register skew 40.4 ps and setup -3.9 ps. At global
+route setup reads +5.7 ps and hold +2.1 ps, with 3 tracks of overflow and
+22 pins over the slew limit. The ECO stage now routes the whole block
+again from guides after its repair, with every unchanged net on the route
+stage's guide, because routing the changed nets into the kept wires did
+not converge on r25. The detailed route, ECO, Vt swap, final and sign-off
+stages of r26 have not finished, so this layout is not signed off and no
+release has been made from it.
 
 ## RTL freeze
 
@@ -182,9 +138,13 @@ the setup misses of release 1.0 (runs/r24_rtl_at_cause.rst), where the
 paging-cache and restart lookup ports gained a cycle of choice, and at
 commit 0d35450 for the grant path that the first global route of the changed
 RTL showed, and at commit b1a2f43 for the write chain that a later global
-route showed (the AW and W port registers its choice). The outline stays
-frozen: the RTL of b1a2f43 fills it to 53.02% at the start (floorplan check
-on the rebuild r25). An RTL change needs a reason from a report, a review
+route showed (the AW and W port registers its choice). At commit fcee0f5
+it was mended for two rules of the Interface specification that the ports
+broke (sections Invalidation queue and Page request queue), and at commit
+6aff3e6 the second-level start table was split for large-page throughput;
+both have bench runs that fail without them. The outline stays frozen:
+the RTL of 6aff3e6 fills it to 53.12% at the start (floorplan check on the
+rebuild r26). An RTL change needs a reason from a report, a review
 finding or a failing test, recorded with it. The floorplan check holds the
 frozen outline, and the locked limits hold its area and aspect.
 
