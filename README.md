@@ -204,14 +204,12 @@ Open:
   wire (163 um, 91 um of it on M3; about 345 ps at every corner). The
   repair and full reroute of runs/r23_fix_reroute.rst brought all five
   under the limit, but the new route put 11 pins on other nets over it.
-- Routing only the changed nets does not work yet. The 2.16 million
-  violations of the r23 probes came from a skew database whose wires had
-  lost the detailed router's patch shapes, since the skew stage extracted
-  in the session that wrote it. The skew stage now extracts in a session
-  of its own, and the ECO stage routes the changed nets and the nets whose
-  pins the kept wires cannot reach. On r23's routed database it stood at
-  47,596 violations after the first of its iterations and was stopped
-  there (runs/r24_eco_changed_nets.rst), so whether it converges is open.
+- Routing only the changed nets did not converge: on r25 it held about 60
+  violations and was killed for memory in the router's stubborn tiles pass,
+  twice (runs/r25_rebuild.rst). The ECO stage now routes the whole block
+  again from guides, keeping the route stage's guide on every unchanged
+  net. It has not yet run on r26, so how far its route moves timing on this
+  layout is not known.
 - Release 1.0 went out from this layout without sign-off (see Release 1.0).
 - The clock tree's insertion delay is 511 ps on average at SS on the final
   database (502 ps after the tree), against the aim of about 350 ps, and 15
