@@ -67,7 +67,7 @@
       "+test=workload",
       "+test=faults",
       "+test=invalidate",
-      "+test=storm",
+      "+test=storm,pasid_granularity",
       "+test=page_requests,choice_stage",
       "+test=errors",
       "+test=dirty,write_stale",

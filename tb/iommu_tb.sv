@@ -407,7 +407,7 @@ module iommu_tb;
       6: begin
         if (d.did != c.did || d.pasid != effective_pasid(r))
           return 0;
-        return d.granularity == 0 || in_range(r.iova, d.address, d.mask);
+        return d.granularity != 1 || in_range(r.iova, d.address, d.mask);
       end
       default: return 0;
     endcase
@@ -433,7 +433,7 @@ module iommu_tb;
           drop = c.did == did && (c.nested || ranges_overlap(iotlb[i].request.iova, c.size, address, mask));
       end else if (kind == 6) begin
         drop = c.did == did && effective_pasid(iotlb[i].request) == pasid &&
-               (granularity == 0 || ranges_overlap(iotlb[i].request.iova, c.size, address, mask));
+               (granularity != 1 || ranges_overlap(iotlb[i].request.iova, c.size, address, mask));
       end
       if (!drop)
         kept.push_back(iotlb[i]);
@@ -3018,6 +3018,82 @@ module iommu_tb;
     note($sformatf("climbing probe in slot %0d: level-3 AR %0d cycles after the acceptance", k, way));
     read_latency_min = 4;
     read_latency_max = 4;
+  endtask
+
+  // PASID-BASED GRANULARITY
+  // A PASID-based IOTLB descriptor with G 2 or 3 reaches a first-level walk
+  // after its PASID entry has returned and before its leaf. It matches on DID
+  // and PASID alone, so a walk of another PASID or DID reads each of its
+  // eight entries once, and a walk of its own DID and PASID restarts.
+  task automatic pasid_granularity_case(domain_t d, bit [63:0] iova, bit [1:0] granularity, bit [15:0] did,
+                                        bit [19:0] pasid);
+    bit [51:0] entries[$];
+    bit [46:0] pasid_beat;
+    bit        restart = did == d.did && pasid == d.pasid;
+    string     what = $sformatf("PASID-based IOTLB G %0d, DID %04h PASID %05h", granularity, did, pasid);
+    int        first = taken_count;
+    int        fetched;
+    int        reads;
+    longint    start;
+
+    flush_all();
+    entries = '{tables.root_entry_address(d.sid), tables.context_entry_address(d.sid),
+                tables.directory_entry_address(d.sid, d.pasid), tables.pasid_entry_address(d.sid, d.pasid)};
+    for (int level = 4; level >= 1; level--)
+      entries.push_back(tables.fl_entry(d.fl_root, 0, iova, level));
+    pasid_beat = entries[3][51:5];
+    read_latency_min = 150;
+    read_latency_max = 150;
+    reads = slot_reads;
+    start = cycle;
+    send(domain_request(d, iova));
+
+    // descriptor queued once the PASID entry has returned
+    while (!beat_returned.exists(pasid_beat) || beat_returned[pasid_beat] <= start) begin
+      @(posedge clk);
+      if (cycle - start > 2000) begin
+        fail($sformatf("%s: PASID entry never returned", what));
+        break;
+      end
+    end
+    fetched = descriptors_fetched;
+    queue_descriptor(descriptor(6, granularity, did, pasid));
+    ring();
+    while (descriptors_fetched == fetched && cycle - start < 4000)
+      @(posedge clk);
+    if (descriptors_fetched == fetched || taken_count != first)
+      fail($sformatf("%s: the walk ended before the descriptor was fetched", what));
+
+    wait_taken(first + 1);
+    wait_quiet();
+    reads = slot_reads - reads;
+    foreach (entries[i])
+      if (!beat_returned.exists(entries[i][51:5]) || beat_returned[entries[i][51:5]] <= start)
+        fail($sformatf("%s: entry at %013h never read", what, entries[i]));
+    if (restart && reads <= entries.size())
+      fail($sformatf("%s: walk of DID %04h PASID %05h made %0d reads, so it was not restarted", what, d.did, d.pasid,
+                     reads));
+    if (!restart && reads != entries.size())
+      fail($sformatf("%s: walk of DID %04h PASID %05h made %0d reads, %0d without a restart", what, d.did, d.pasid,
+                     reads, entries.size()));
+    note($sformatf("%s: %0d reads", what, reads));
+  endtask
+
+  task automatic test_pasid_granularity();
+    domain_t   d;
+    bit [63:0] iova = path(1, 2, 3, 4);
+    cycle_limit = 40000;
+    start_unit();
+    set_stamp();
+    d = make_domain(16'h3E05, 20'h3AF, 1, 16'h0901);
+    map(d, iova);
+    pasid_granularity_case(d, iova, 3, 16'h0901, 20'h478);
+    pasid_granularity_case(d, iova, 2, 16'h0901, 20'h478);
+    pasid_granularity_case(d, iova, 3, 16'h0902, 20'h3AF);
+    pasid_granularity_case(d, iova, 3, 16'h0901, 20'h3AF);
+    pasid_granularity_case(d, iova, 2, 16'h0901, 20'h3AF);
+    drain_queue();
+    check_status_registers();
   endtask
 
   task automatic test_invalidate();
@@ -5715,24 +5791,25 @@ module iommu_tb;
   task automatic run_test(string name);
     note($sformatf("test %s", name));
     case (name)
-      "workload":      test_workload();
-      "faults":        test_faults();
-      "invalidate":    test_invalidate();
-      "storm":         test_storm();
-      "page_requests": test_page_requests();
-      "errors":        test_errors();
-      "dirty":         test_dirty();
-      "sets":          test_sets();
-      "backpressure":  test_backpressure();
-      "core_reset":    test_core_reset();
-      "apb_reset":     test_apb_reset();
-      "large_pages":   test_large_pages();
-      "leaf_reads":    test_leaf_reads();
-      "choice_stage":  test_choice_stage();
-      "fast_memory":   test_fast_memory();
-      "fill_sets":     test_fill_sets();
-      "write_stale":   test_write_stale();
-      default:         fail($sformatf("no test named %s", name));
+      "workload":          test_workload();
+      "faults":            test_faults();
+      "invalidate":        test_invalidate();
+      "storm":             test_storm();
+      "page_requests":     test_page_requests();
+      "errors":            test_errors();
+      "dirty":             test_dirty();
+      "sets":              test_sets();
+      "backpressure":      test_backpressure();
+      "core_reset":        test_core_reset();
+      "apb_reset":         test_apb_reset();
+      "large_pages":       test_large_pages();
+      "leaf_reads":        test_leaf_reads();
+      "choice_stage":      test_choice_stage();
+      "fast_memory":       test_fast_memory();
+      "fill_sets":         test_fill_sets();
+      "write_stale":       test_write_stale();
+      "pasid_granularity": test_pasid_granularity();
+      default:             fail($sformatf("no test named %s", name));
     endcase
     wait_quiet();
     note($sformatf("%0d requests, %0d completions, %0d page requests, %0d descriptors, %0d waits",
