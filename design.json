@@ -69,7 +69,7 @@
       "+test=invalidate",
       "+test=storm,pasid_granularity",
       "+test=page_requests,choice_stage",
-      "+test=errors",
+      "+test=errors,page_write_errors",
       "+test=dirty,write_stale",
       "+test=sets,fill_sets",
       "+test=backpressure,fast_memory",

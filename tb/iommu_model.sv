@@ -740,11 +740,14 @@ package iommu_model_pkg;
       return page_request_descriptor(waiting[issued]);
     endfunction
 
+    // A request dropped by a write error is answered as one dropped on overflow
     function void responded(bit [1:0] resp);
-      void'(waiting.pop_front());
+      page_request_t request = waiting.pop_front();
       issued--;
       if (resp[1]) begin
         registers.pwe = 1;
+        if (request.last)
+          responses.push_back(group_response(request));
         return;
       end
       registers.pqt = 14'(tail_after(1));

@@ -3317,6 +3317,88 @@ module iommu_tb;
     apb_read(REG_VER, data);
   endtask
 
+  // PAGE REQUEST WRITE ERRORS
+  // Every write to the page request queue ends with an error response. Each
+  // request with last 1 must still get a Success page group response, which
+  // a later wait counts until it is done. The done pulses are held, and the
+  // last response is also held on rc_inv while the wait is fetched. The unit
+  // may hold rc_prq_ready low while its response waits, so only the last
+  // request meets a held rc_inv.
+  task automatic wait_responses_taken(int limit = 2000);
+    longint start = cycle;
+    while (page_model.responses.size() > 0 && cycle - start < limit)
+      @(posedge clk);
+  endtask
+
+  task automatic page_write_error_case(bit [1:0] resp);
+    bit [51:0]     base = registers.page_queue_base();
+    page_request_t requests[$];
+    int            answered = 0;
+    int            shown = inv_records.size();
+    int            waits = waits_done;
+    string         what = resp == 2'b10 ? "SLVERR" : "DECERR";
+
+    for (int i = 0; i < registers.page_queue_entries(); i++)
+      memory.write_error[base[51:5] + 47'(i)] = resp;
+    requests.push_back(page_request(16'h0A10, 1, 20'h4_1235, 52'h0_1234_5671, 1, 9'h021));
+    requests.push_back(page_request(16'h0A11, 1, 20'h0_0ABC, 52'h0_2345_6782, 0, 9'h0A2));
+    requests.push_back(page_request(16'h8A12, 0, 20'h0, 52'h0_3456_7894, 1, 9'h143));
+    requests.push_back(page_request(16'h0A13, 1, 20'hF_FFFF, 52'hF_4567_8FFF, 1, 9'h1FF));
+    requests.push_back(page_request(16'h0A14, 1, 20'h0_0001, 52'h0_5678_9008, 1, 9'h000));
+    foreach (requests[i])
+      answered += requests[i].last;
+
+    done_hold = 1;
+    for (int i = 0; i < requests.size() - 1; i++)
+      prq_queue.push_back(requests[i]);
+    wait_pages();
+    wait_responses_taken(500);
+
+    // a wait fetched while the last response is held on rc_inv
+    inv_mode = MODE_HOLD;
+    prq_queue.push_back(requests[$]);
+    wait_pages();
+    wait_cycles(50);
+    if (!rc_inv_valid)
+      fail($sformatf("%s: no page group response for a request dropped by a write error", what));
+    queue_wait();
+    ring();
+    wait_cycles(300);
+    if (waits_done != waits)
+      fail($sformatf("%s: wait completed before the page group responses were taken", what));
+    inv_mode = MODE_ALWAYS;
+    wait_responses_taken();
+    if (inv_records.size() - shown != answered)
+      fail($sformatf("%s: %0d page group responses for %0d requests with last 1", what, inv_records.size() - shown,
+                     answered));
+    wait_cycles(300);
+    if (waits_done != waits)
+      fail($sformatf("%s: wait completed before the page group responses were done", what));
+    done_hold = 0;
+    wait_waits(waits + 1);
+    wait_quiet();
+    check_status_registers();
+
+    for (int i = 0; i < registers.page_queue_entries(); i++)
+      memory.write_error.delete(base[51:5] + 47'(i));
+    apb_write(REG_PRS, 32'h4);
+    wait_cycles(60);
+    check_status_registers();
+  endtask
+
+  task automatic test_page_write_errors();
+    cycle_limit = 30000;
+    start_unit();
+    page_write_error_case(2'b10);
+    page_write_error_case(2'b11);
+
+    // the queue takes requests again
+    prq_queue.push_back(page_request(16'h0A20, 1, 20'h0_0077, 52'h0_6789_A001, 1, 9'h0C4));
+    wait_pages();
+    wait_quiet();
+    check_status_registers();
+  endtask
+
   // ERRORS (DR-2)
   task automatic error_case(string what, bit [51:0] address, bit [1:0] resp, request_t r, bit [7:0] reason);
     flush_all();
@@ -3446,7 +3528,7 @@ module iommu_tb;
     begin
       bit [51:0] slot_address = page_model.next_address();
       memory.write_error[slot_address[51:5]] = 2'b11;
-      prq_queue.push_back(page_request(16'h0800, 1, 20'h9, 52'h9_9999, 1, 9'h9));
+      prq_queue.push_back(page_request(16'h0800, 1, 20'h9, 52'h9_9999, 0, 9'h9));
       wait_pages();
       memory.write_error.delete(slot_address[51:5]);
     end
@@ -5809,6 +5891,7 @@ module iommu_tb;
       "fill_sets":         test_fill_sets();
       "write_stale":       test_write_stale();
       "pasid_granularity": test_pasid_granularity();
+      "page_write_errors": test_page_write_errors();
       default:             fail($sformatf("no test named %s", name));
     endcase
     wait_quiet();
