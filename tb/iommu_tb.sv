@@ -1766,32 +1766,100 @@ module iommu_tb;
   endtask
 
   // LARGE PAGES (DR-6)
+  // Each case maps 64 large pages of a nested domain, distinct at both levels,
+  // and measures the interval once every context, PASID and non-leaf entry is
+  // cached, so that a translation reads its two leaf entries alone. The guest
+  // data pages either share the 1 GB region of the first-level table pages,
+  // whose second-level entries the warm walks fill as well, or lie in a
+  // region with other address bits 31:30. A 1 GB second-level page cannot lie
+  // in the table pages' region, so those cases share its bits 31:30 alone.
+  // With 1 GB first-level and 4 KB second-level pages the 64 level-3 entries
+  // fill every level-3 set, so that case spreads its pages over 64 regions,
+  // the table pages' one among them.
+  function automatic bit [51:0] large_page_gpa(int fl_size, int sl_size, bit near, bit [51:0] table_region, int k);
+    bit [51:0] same_bits = 52'h40_0000_0000 | (table_region & 52'hC000_0000);
+    bit [51:0] other_bits = 52'h40_0000_0000 | (52'(table_region[31:30] + 2'd1) << 30);
+    bit [51:0] offset = 52'(k) << 12;
+    if (fl_size == 2 && sl_size == 0)
+      return (table_region & ~52'hF_FFFF_FFFF) + (52'(k) << 30) + (52'(256 + k % 32) << 21) + offset;
+    if (fl_size == 2 || sl_size == 2)
+      return (near ? same_bits : other_bits) + (52'(k) << 32) + offset;
+    return (near ? table_region : other_bits) + (52'(256 + k) << 21) + offset;
+  endfunction
+
+  function automatic bit [63:0] large_page_iova(int fl_size, bit [51:0] gpa, int k);
+    bit [63:0] mask = (64'd1 << (12 + 9 * fl_size)) - 1;
+    case (fl_size)
+      0: return path(1, 2, 3, k);
+      1: return path(1, 2, k, 0) | (64'(gpa) & mask);
+      default: return path(1, k, 0, 0) | (64'(gpa) & mask);
+    endcase
+  endfunction
+
+  function automatic string placement_name(int fl_size, int sl_size, bit near);
+    if (fl_size == 2 && sl_size == 0)
+      return "guest pages over 64 regions with the table pages' one";
+    if (!near)
+      return "guest pages away from the table pages";
+    if (fl_size == 2 || sl_size == 2)
+      return "guest pages at the table pages' bits 31:30";
+    return "guest pages in the table pages' region";
+  endfunction
+
   task automatic test_large_pages();
-    int  fl_sizes[6] = '{0, 0, 1, 2, 1, 2};
-    int  sl_sizes[6] = '{2, 1, 0, 0, 1, 2};
+    int  fl_sizes[11] = '{0, 0, 0, 0, 1, 1, 2, 1, 1, 2, 2};
+    int  sl_sizes[11] = '{2, 2, 1, 1, 0, 0, 0, 1, 1, 2, 2};
+    bit  near[11]     = '{0, 1, 0, 1, 0, 1, 1, 0, 1, 0, 1};
     real worst = 0;
-    cycle_limit = 40000;
+    cycle_limit = 120000;
     start_unit();
-    for (int c = 0; c < 6; c++) begin
-      domain_t  d;
-      request_t warm[$];
-      request_t measured[$];
-      real      interval;
-      set_stamp();
+    foreach (fl_sizes[c]) begin
+      domain_t   d;
+      request_t  pages[$];
+      request_t  measured[$];
+      bit [51:0] table_region;
+      string     name;
+      real       interval;
+      int        reads;
+      name = $sformatf("first level %s, second level %s, %s", size_name(fl_sizes[c]), size_name(sl_sizes[c]),
+                       placement_name(fl_sizes[c], sl_sizes[c], near[c]));
+
+      // mapping and warm walks, every set below five keys
+      begin_leaf_case();
       d = make_domain(16'h0200 + 16'(c), 20'h7, 3, 16'(16 + c));
-      for (int i = 0; i < 64; i++)
-        map(d, path(1, 2, 3, i * 5), fl_sizes[c], sl_sizes[c]);
-      for (int i = 0; i < 64; i++)
-        warm.push_back(domain_request(d, path(1, 2, 3, i * 5)));
-      foreach (warm[i])
-        send(warm[i]);
+      counted_did = d.did;
+      counted_pasid = d.pasid;
+      table_region = d.fl_root & ~52'h3FFF_FFFF;
+      for (int k = 0; k < 64; k++) begin
+        bit [51:0] gpa = large_page_gpa(fl_sizes[c], sl_sizes[c], near[c], table_region, k);
+        bit [63:0] iova = large_page_iova(fl_sizes[c], gpa, k);
+        bit [51:0] fl_mask = (52'd1 << (12 + 9 * fl_sizes[c])) - 1;
+        bit [51:0] hpa = 52'h8_0000_0000_0000 | (52'(c) << 40) | (52'(k) << 30);
+        tables.fl_map(d.fl_root, d.sl_root, iova, gpa & ~fl_mask, fl_sizes[c], FL_RW | FL_US | FL_A | FL_D);
+        tables.sl_map(d.sl_root, 64'(gpa), hpa, sl_sizes[c], SL_R | SL_W | SL_X);
+        pages.push_back(domain_request(d, iova));
+      end
+      if (((tables.next_page + TABLE_GPA_OFFSET) ^ table_region) >> 30 != 0)
+        fail($sformatf("%s: first-level table pages leave their 1 GB region", name));
+      foreach (pages[k])
+        send(pages[k]);
       wait_quiet();
+      end_warm(name);
+      for (int i = finished.size() - pages.size(); i < finished.size(); i++)
+        if (finished[i].completion.fault || finished[i].completion.size != 2'(fl_sizes[c] < sl_sizes[c] ?
+                                                                               fl_sizes[c] : sl_sizes[c]))
+          fail($sformatf("%s: warm walk completed with %s", name, completion_text(finished[i].completion)));
+
+      // measured requests, two leaf reads each
       for (int i = 0; i < 192; i++)
-        measured.push_back(domain_request(d, path(1, 2, 3, ((i * 23) % 64) * 5)));
+        measured.push_back(pages[(i * 23) % 64]);
+      reads = slot_reads;
       measure_interval(measured, 16, interval);
-      $display("large pages: first level %s, second level %s, interval %0.2f cycles",
-               fl_sizes[c] == 0 ? "4K" : fl_sizes[c] == 1 ? "2M" : "1G",
-               sl_sizes[c] == 0 ? "4K" : sl_sizes[c] == 1 ? "2M" : "1G", interval);
+      reads = slot_reads - reads;
+      if (reads != 2 * measured.size())
+        fail($sformatf("%s: %0d table reads for %0d cached translations, the leaves need %0d", name, reads,
+                       measured.size(), 2 * measured.size()));
+      $display("large pages: %s, interval %0.2f cycles", name, interval);
       if (interval > worst)
         worst = interval;
     end
