@@ -169,7 +169,8 @@ now settles each.
      - A page request with last 1 dropped on overflow or by an error
        response on its write is never answered, so the device waits for ever
      - The unit forwards a Success page group response for it on ``rc_inv``
-     - bench ``page_requests`` (overflow) and ``errors`` (write error)
+     - bench ``page_requests`` (overflow) and ``page_write_errors`` (write
+       error)
 
 Review of the slot output revision
 ----------------------------------

@@ -48,3 +48,6 @@ r25,0e08bd8,route,,,,,0,,,"detailed route from 8_groute.odb at 12 threads, drout
 r25,d7b45d5,skew,-0.0185,-0.061,,,,,,"route's own extraction read with | as divider: setup -18.5 ps, TNS 0.06 ns before the skew buffers; 4 buffers on 6 capture leaves of slot 1 (first run at 20e96e4 read the SPEF with / and missed 1,001 gated clock nets)"
 r25,d7b45d5,eco (first run),,,,0,59,,,"before repair -18.5 ps, TNS 0.03 ns, hold +0.5 ps, 13 slew pins; 120 slew buffers, 18 resized, 108 hold buffers, 251 cells and 471 nets changed, 4,974 kept nets rerouted for pin access; route at 12 threads 28,373 2,261 1,165 123 70 60 59 59, then killed for memory (49 GB) in the stubborn tiles pass; 22 of the 59 at kept non-default-rule clock vias; no database"
 r25,bf8d996,eco (second run),,,,0,61,,,"six non-default-rule clock nets routed again too; same repair (251 cells, 471 nets), 4,980 kept nets rerouted; route at 8 threads 28,261 2,112 1,057 91 63 61 61, then killed for memory (49 GB) in the stubborn tiles pass again; 2 of the 61 on the non-default-rule nets; no database"
+r26,41d6ce9,placed,-0.0447,-0.0447,,,,,93482,"RTL of 6aff3e6 (fcee0f5 mends and the split second-level start table); 85,771 cells after synthesis; one failing endpoint with ideal clocks (a high-fanout register through slot 11 down the chain into u_entry_fill held_fill); floorplan check 25 of 25 at 53.12%; cuts worst 48.7% (runs/r26_rebuild.rst)"
+r26,41d6ce9,cts,-0.0039,-0.004,0.0092,,,,95879,"insertion 335.7 to 390.2 ps (mean 365.6), register skew 40.4 ps, ports within 29.9 ps, tree pin slew 85.6 ps"
+r26,41d6ce9,groute,0.0057,0,0.0021,3,,,97566,"1.15 times the layer RC, fourth route: +5.7 ps, hold +2.1 ps; 3 tracks of overflow in 2 routing cells (M4, M5, M7); 22 slew pins, worst 428.5 ps on two BUFx2 nets of 11 loads; SLVT 2.1%"

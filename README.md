@@ -40,23 +40,23 @@ in signoff/pending with their figures and causes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Testbench, twelve runs on the RTL | all pass | 12 of 12 (sign-off `bench` 16 of 16) on the RTL of b1a2f43 with the bench of the head | `make test`, run r25 |
+| Testbench, twelve runs on the RTL | all pass | 12 of 12 (sign-off `bench` 16 of 16) on the RTL and bench of 8ece76d; the new tests `pasid_granularity` and `page_write_errors` fail on the RTL before fcee0f5 | `make test` in the CI rehearsal of 8ece76d |
 | Testbench on the synthesized and final netlists | all pass | `gatesim` 24 of 24 | whole `make signoff` on r23 after the Vt swap stage |
-| Mutants caught, all and control | 85% and 70% | 30 of 30 (100%) and 16 of 20 (80%) on the RTL of b1a2f43; control survivors 91, 97, 101 and 110 argued equivalent (see Open) | `make test`, run r25 |
-| Coverage of lines and branches | 90% | 99.3% and 98.1% on the RTL of b1a2f43 | `make test`, run r25 |
-| Translation interval times walk slots | at most 64 | 5.24 x 12 = 62.9 (large pages 5.30) on the RTL of b1a2f43; release 1.0: 5.10 x 12 = 61.2 (5.15) | `make test`, run r25 |
+| Mutants caught, all and control | 85% and 70% | 30 of 30 (100%) and 16 of 20 (80%) on the RTL of 8ece76d; control survivors 91, 97, 101 and 110 argued equivalent (see Open) | `make test` in the CI rehearsal of 8ece76d |
+| Coverage of lines and branches | 90% | 99.3% and 98.1% on the RTL of 8ece76d | `make test` in the CI rehearsal of 8ece76d |
+| Translation interval times walk slots, 4 KB and large pages | at most 64 each | 5.24 x 12 = 62.9; large pages 5.30 x 12 = 63.6, worst of eleven cases of 64 distinct pages (before 6aff3e6 the cases that share a start-table entry with the table pages took 5.74, 68.9); release 1.0: 5.10 x 12 = 61.2, large pages not measured over distinct pages | `make test` in the CI rehearsal of 8ece76d |
 | Cells (estimate) | about 50,000 | 82,709 after synthesis, 90,636 placed, 93,278 after the tree, 93,554 at global route, 95,426 after the skew and ECO stages, at 12 slots, the allowed count nearest the estimate | run r23 |
 | Removed cells in any netlist | 0 | 0 (synthesis, placed, tree, global route, ECO, Vt swap, final, hand-off) | run r23 |
 | SLVT share | at most 25% | 3.2% placed, 4.9% after the tree, 5.0% at global route, 5.2% after the ECO, 8.7% after the Vt swap stage | run r23 |
 | Utilization at start | 53% | 52.21% of the frozen 95.58 x 382.32 um core, 4:1 | floorplan check, run r23 |
 | Frozen outline and the other locked goals | die 38,200 to 38,225 um2, height over width 3.99 to 4.01 | 38,212 um2 and 4.00; `goals` 5 of 5 | whole `make signoff` on r23 after the Vt swap stage |
 | Nets across the slot region, every 20 um | at most half the free vertical tracks | 49.9% at 160 um on the placed database (50.3% in r22, 82% in r20) | `make check-cuts`, run r23 |
-| Placed setup WNS at SS, func, ideal clocks | -59 ps or better | 0.0 ps, no failing endpoint (probe p6 of 0d35450: -34.5 ps; release 1.0, r23: -194.2 ps, TNS -67.6 ns) | run r25, runs/r25_rebuild.rst |
-| Setup and hold after the tree, placement parasitics | -59 ps or better, 0 | setup -201.0 ps (TNS -46.5 ns), hold +8.0 ps (r22 -118.9 ps) | run r23 |
-| Clock tree at SS | about 350 ps insertion, 60 ps skew, 90 ps slew | r25 after the tree: 334.8 to 386.3 ps (mean 362.9), 39.1 ps worst register skew (105.8 ps with OCV and CRPR), ports within 25.9 ps of the mean, 89.1 ps worst tree pin slew (`scripts/report_clock_tree.tcl`, as `make check-clock`). Release 1.0, after the tree: 459 to 530 ps (mean 502), 52.9 ps worst register skew, 84.6 ps worst tree pin slew (`make check-clock`); final database after the Vt swap stage with its extracted parasitics: 457 to 563 ps (mean 511), 80.8 ps worst register skew with 15 of 21,398 register pairs over 60 ps, port registers within 53.4 ps of the mean, clock-gate enables +33.7 ps, 82.8 ps worst tree pin slew (`make check-clock-final`) | runs r25 and r23 |
-| Global route overflow | 0 at the platform's reserve | 0 (r25); 7 tracks in r23, 16,647 in r19 | runs r25 and r23 |
-| Setup and hold at global route parasitics, after repair | 0, with an aim of +30 ps of setup before the detailed route | r25 at 1.15 times the layer RC, last of three routes: setup -11.0 ps (TNS 0.03 ns), hold +9.2 ps; r23 at the platform RC: -47.2 ps, hold +6.5 ps | runs r25 and r23 |
-| Slew after the global route repair, SS | 320 ps | r25: 3 pins over, worst 378.3 ps; r23: 124 pins over, worst 389 ps | runs r25 and r23 |
+| Placed setup WNS at SS, func, ideal clocks | -59 ps or better | -44.7 ps on one endpoint (r26, RTL of 6aff3e6); r25 (b1a2f43): no failing endpoint; release 1.0, r23: -194.2 ps, TNS -67.6 ns | runs r26 and r25 |
+| Setup and hold after the tree, placement parasitics | -59 ps or better, 0 | r26: setup -3.9 ps (TNS 0.004 ns), hold +9.2 ps; r23: setup -201.0 ps (TNS -46.5 ns), hold +8.0 ps | runs r26 and r23 |
+| Clock tree at SS | about 350 ps insertion, 60 ps skew, 90 ps slew | r26 after the tree: 335.7 to 390.2 ps (mean 365.6), 40.4 ps worst register skew (103.9 ps with OCV and CRPR), ports within 29.9 ps of the mean, 85.6 ps worst tree pin slew (`scripts/report_clock_tree.tcl`, as `make check-clock`; r25: mean 362.9 ps, 39.1 ps, 89.1 ps). Release 1.0, after the tree: 459 to 530 ps (mean 502), 52.9 ps worst register skew, 84.6 ps worst tree pin slew (`make check-clock`); final database after the Vt swap stage with its extracted parasitics: 457 to 563 ps (mean 511), 80.8 ps worst register skew with 15 of 21,398 register pairs over 60 ps, port registers within 53.4 ps of the mean, clock-gate enables +33.7 ps, 82.8 ps worst tree pin slew (`make check-clock-final`) | runs r26, r25 and r23 |
+| Global route overflow | 0 at the platform's reserve | 3 tracks in 2 routing cells (r26); 0 (r25); 7 tracks in r23, 16,647 in r19 | runs r26, r25 and r23 |
+| Setup and hold at global route parasitics, after repair | 0, with an aim of +30 ps of setup before the detailed route | r26 at 1.15 times the layer RC, last of three routes: setup +5.7 ps, hold +2.1 ps; r25: -11.0 ps (TNS 0.03 ns), hold +9.2 ps; r23 at the platform RC: -47.2 ps, hold +6.5 ps | runs r26, r25 and r23 |
+| Slew after the global route repair, SS | 320 ps | r26: 22 pins over, worst 428.5 ps on two buffer nets of 11 loads; r25: 3 pins over, worst 378.3 ps; r23: 124 pins over, worst 389 ps | runs r26, r25 and r23 |
 | Detailed route | no violation | route stage: 0 after ten iterations (2 h 8 min); second ECO run's reroute: 0 after nine (52,646, 12,896, 11,243, 647, 70, 27, 21, 21, 0; 1 h 47 min at 12 threads, 38.2 GB) | run r23 |
 | Setup and hold on extracted parasitics, SS | 0 | routed: setup -114.9 ps (TNS -30.3 ns), hold +0.02 ps, 855 slew or capacitance pins; first ECO run: -109.0 ps (TNS -19.8 ns), hold -0.90 ps, 224 slew pins; second ECO run: -58.0 ps (TNS -8.57 ns), hold +7.31 ps, 22 slew pins, where sign-off read -65.8 ps (its SPEF read-back missed the slots' gated clock nets); Vt swap stage, read as sign-off reads: -22.3 ps (TNS -0.09 ns), hold +1.2 ps, 13 slew pins | run r23, route, ECO and Vt swap stage reports |
 | Setup, all modes and corners | 0 | -22.3 ps at SS in the functional mode (9 of 24,767 endpoints, 0.09 ns in all; worst from slot 6 along the slot chain into the second-level cache's `new_way`); TT, the scan mode and port outputs pass (second ECO run -65.8 ps, 521 endpoints, 7.25 ns; first -116.6 ps; before the ECO -117.3 ps) | whole `make signoff` on r23 after the Vt swap stage |
