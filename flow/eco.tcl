@@ -30,10 +30,10 @@ proc guide_lines {net} {
         set box [$guide getBox]
         set corners "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
         set layer [[$guide getLayer] getName]
-        set via_layer [[$guide getViaLayer] getName]
         lappend lines "$corners $layer"
-        if {$via_layer ne $layer} {
-            lappend lines "$corners $via_layer"
+        set via_layer [$guide getViaLayer]
+        if {$via_layer ne "NULL" && [$via_layer getName] ne $layer} {
+            lappend lines "$corners [$via_layer getName]"
         }
     }
     return $lines
