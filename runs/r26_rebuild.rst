@@ -44,8 +44,11 @@ Stages
        loads
    * - detailed route
      - 41d6ce9
-     - session 1, from 23:24 at 12 threads
-     - running
+     - session 1, 23:24 to 01:44 at 12 threads
+     - 0 violations after iteration 7 (53,430, 12,663, 11,122, 438, 23, 4,
+       4, 0), 2 h 13 min, peak 35.2 GB; iterations 1 and 2 ran beside
+       bench, coverage and mutant runs and took about 40 min each (r25:
+       37 and 27)
 
 The placed worst path runs from a high-fanout register through six
 buffers into slot 11 and down the slot chain into ``u_entry_fill``'s

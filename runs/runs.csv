@@ -51,3 +51,4 @@ r25,bf8d996,eco (second run),,,,0,61,,,"six non-default-rule clock nets routed a
 r26,41d6ce9,placed,-0.0447,-0.0447,,,,,93482,"RTL of 6aff3e6 (fcee0f5 mends and the split second-level start table); 85,771 cells after synthesis; one failing endpoint with ideal clocks (a high-fanout register through slot 11 down the chain into u_entry_fill held_fill); floorplan check 25 of 25 at 53.12%; cuts worst 48.7% (runs/r26_rebuild.rst)"
 r26,41d6ce9,cts,-0.0039,-0.004,0.0092,,,,95879,"insertion 335.7 to 390.2 ps (mean 365.6), register skew 40.4 ps, ports within 29.9 ps, tree pin slew 85.6 ps"
 r26,41d6ce9,groute,0.0057,0,0.0021,3,,,97566,"1.15 times the layer RC, fourth route: +5.7 ps, hold +2.1 ps; 3 tracks of overflow in 2 routing cells (M4, M5, M7); 22 slew pins, worst 428.5 ps on two BUFx2 nets of 11 loads; SLVT 2.1%"
+r26,41d6ce9,route,,,,,0,,,"detailed route at 12 threads: 0 violations after iteration 7 (53,430 12,663 11,122 438 23 4 4 0), 2 h 13 min, peak 35.2 GB, from a global route with 3 tracks of overflow"
