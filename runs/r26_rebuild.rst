@@ -49,6 +49,26 @@ Stages
        4, 0), 2 h 13 min, peak 35.2 GB; iterations 1 and 2 ran beside
        bench, coverage and mutant runs and took about 40 min each (r25:
        37 and 27)
+   * - skew
+     - 41d6ce9
+     - session 1, 01:44 to 01:50
+     - on the route's own extraction setup at SS has no failing endpoint
+       (r25: -18.5 ps), so no capture leaf qualified and no buffer went in
+   * - ECO (repair and guides)
+     - ee3a35a
+     - session 1, 01:50 to 01:59
+     - before repair: setup +9.8 ps, hold +0.3 ps, 13 pins over the slew
+       limit (worst 379.1 ps); 109 slew buffers and 6 resized cells on 64
+       nets, one cell resized for setup (+15.8 ps at the 10 ps margin),
+       136 hold buffers (all on scan-shift endpoints, +12.0 ps), 252 cells
+       and 469 nets changed; the global route of the changed nets over the
+       kept wires had 2 routing cells over by 1 and 2 tracks at (62.7,
+       99.5 um); every signal wire then removed, with the route stage's
+       guides on the unchanged nets
+   * - ECO route
+     - ee3a35a
+     - session 1, from 01:59 at 12 threads
+     - running
 
 The placed worst path runs from a high-fanout register through six
 buffers into slot 11 and down the slot chain into ``u_entry_fill``'s
