@@ -507,3 +507,66 @@ and the plan now states it.
      - low
      - Stated, and measured again on the changed RTL: 5.24 and 5.30
      - bench ``workload`` and ``large_pages``
+
+Review of the second-level start table split
+--------------------------------------------
+
+The second-level start table was split by walk kind for large-page
+throughput (plan, section Paging-cache start level). One reader who had
+only the requirements, that plan section and the Interface specification's
+section Caches worked cases through it. DR-44 to DR-47 are the findings,
+each checked against the plan and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-44
+     - The plan said that only a written fill lowers its start entry. A
+       final walk whose level-3 and level-2 fills are duplicates of a table
+       walk's entries would then leave the final entry at level 4, and
+       every later final walk in that region would read both entries again
+     - medium
+     - The RTL already lowers the entry on a duplicate fill. The plan now
+       says so, and that the lowering lands in the cycle of the fill's
+       write
+     - bench ``large_pages``: after warm-up every measured translation
+       makes exactly two table reads, also in the cases that share the
+       table pages' region
+   * - DR-45
+     - Final walks that probe before the first one's fill is written all
+       start above the entry and read it again, up to one a slot, where the
+       Interface specification allowed only the first
+     - medium
+     - The exception in the Interface specification (section Caches) now
+       covers every such walk, at most one a slot
+     - Specification text. The bench checks reads only after warm-up
+   * - DR-46
+     - A flush inside a fill's read-modify-write could let the fill write
+       a freed pointer as valid, or lower a start entry after the clear
+     - high as read
+     - Already excluded: each fill carries the generation count latched at
+       its first read (DR-1), a fill older than the cache's writes nothing
+       and lowers nothing, and the clear overrides a lowering in its own
+       cycle. The plan section now says that a stale fill lowers nothing
+     - bench ``invalidate`` and ``fill_sets``; cycle-level protocol model
+   * - DR-47
+     - The plan said that a start above an entry of the other kind costs
+       one paging read. With level-3 and level-2 entries both cached by a
+       table walk it costs two, for each walk that probes before the fill
+     - low
+     - Plan text corrected
+     - Plan text
+
+Checked and found within limits: a start below the cached entry (eviction,
+shared DID bits or region bits) costs probe cycles only, since the tags
+compare the whole key; mixed page sizes in one region cost one probe; a
+table walk never starts above a final walk's entry in a way the Caches rule
+sees, because table walks happen only on a first-level miss; two slots
+filling one key from different kinds lower both entries; second-level-only
+walks (PGTT 2) use the final-page entries.

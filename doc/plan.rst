@@ -170,17 +170,23 @@ The first-level cache keeps a start table of 32 two-bit entries, indexed by
 the low three bits of the DID and PASID mix and address bits 31:30 (the 1 GB
 region). The second-level cache keeps 64, and its index adds one bit that
 tells a walk of a final guest page from a walk of a first-level table
-address. A fill that is written lowers its entry to the fill's level when
-that is lower; nothing else raises an entry but a clear, which sets every
-entry to level 4 together with the way valid bits. A cached entry of level
+address. Second-level-only walks (PGTT 2) count as walks of final pages. A
+fill that is written lowers its entry to the fill's level when that is
+lower, in the cycle of its write to the set, and so does a fill that finds
+its key already cached and writes nothing. Nothing else raises an entry but
+a clear, which sets every entry to level 4 together with the way valid
+bits. A fill whose generation count is older than the cache's lowers
+nothing, as it writes nothing. A cached entry of level
 2 or 3 lowered the table entry of its own DID, PASID, walk kind and 1 GB
 region when it was written, and every address that it covers has that
 index; level 4 is the highest start anyway. So the start never lies above
 the lowest cached entry of an address for walks of its kind. It can lie
 below, after an eviction or when two domains or regions share an index,
 which costs probe cycles but never a paging read. It can lie above an entry
-cached by a walk of the other kind, which costs one paging read that the
-cache would have saved. The table pages of a nested domain are usually
+cached by a walk of the other kind. Each walk of a final page that probes
+before the first such walk has offered that entry as a fill reads it again,
+and with it any lower entry of the same kind, so the cost is bounded by
+the slot count and ends with that fill. The table pages of a nested domain are usually
 mapped by 4 KB second-level pages, while its data may sit in 2 MB or 1 GB
 pages of the same region. With one entry for both kinds, every data walk of
 that region started at level 2 and climbed once or twice. A first
