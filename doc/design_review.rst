@@ -554,7 +554,8 @@ each checked against the plan and the RTL.
        its first read (DR-1), a fill older than the cache's writes nothing
        and lowers nothing, and the clear overrides a lowering in its own
        cycle. The plan section now says that a stale fill lowers nothing
-     - bench ``invalidate`` and ``fill_sets``; cycle-level protocol model
+     - bench ``invalidate`` (descriptor swept across each cycle of a fill);
+       pipeline model
    * - DR-47
      - The plan said that a start above an entry of the other kind costs
        one paging read. With level-3 and level-2 entries both cached by a
