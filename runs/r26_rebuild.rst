@@ -67,8 +67,22 @@ Stages
        guides on the unchanged nets
    * - ECO route
      - ee3a35a
-     - session 1, from 01:59 at 12 threads
-     - running
+     - session 1, 01:59 to 04:17 at 12 threads
+     - whole block from guides: 0 violations after iteration 8 (53,885,
+       13,130, 11,548, 469, 33, 10, 9, 9, 0), 2 h 05 min of routing, peak
+       36.1 GB; on its own extraction setup at SS -19.3 ps on one endpoint
+       (TNS 0.02 ns), hold +9.4 ps, no slew or capacitance violation
+   * - Vt swap
+     - ee3a35a
+     - session 1, 04:18 to 04:27
+     - setup at SS from -19.3 ps (TNS 0.02 ns) to +14.3 ps with 7 data
+       path cells on SLVT, no clock cell swapped, hold +9.4 ps, SLVT 2.1%
+       (2,076 of 97,819)
+   * - final, GDS and sign-off
+     - ee3a35a
+     - not run in session 1
+     - ``make gds`` had started the final stage when the session's runs
+       ended
 
 The placed worst path runs from a high-fanout register through six
 buffers into slot 11 and down the slot chain into ``u_entry_fill``'s
@@ -109,3 +123,58 @@ none. The detailed route was started on it, since a few tracks in a
 routing cell are within what the detailed router moves. The slew misses
 sit on two synthesized buffer nets of 11 loads each (``_18294_`` and
 ``_15245_``) and are left to the ECO stage's repair.
+
+ECO stage
+---------
+
+Before its repair the routed layout had no failing setup endpoint at SS
+(+9.8 ps), hold +0.3 ps and 13 pins over the slew limit (worst 379.1 ps,
+the two buffer nets of 11 loads that the global route stage left). The
+repair added 109 slew buffers and 136 hold buffers and resized 7 cells, 252
+cells and 469 nets in all. The stage then routed the changed nets globally
+over the kept wires, wrote every net's guide (the route stage's guide for
+the 99,096 unchanged nets), removed every signal wire and routed the whole
+block from those guides in the new ``9_eco`` stage:
+
+.. code-block:: text
+
+   eco route: 0 violations
+   tns max -19.28
+   wns max -19.28
+   worst slack min 9.43
+
+The route of the whole block moved one path from +9.8 ps (the repair's own
+estimate, +15.8 ps after its one resize) to -19.3 ps, with every slew and
+capacitance check met and hold at +9.4 ps. The route stage had 53,430
+violations after its first iteration and this route 53,885, so keeping
+the guides gave the router about the same task. A scratch session that
+loaded only the SS views (``load_stage``) with the stage's SPEF read the
+worst path of the clock ``clk`` at +8.9 ps, where the stage's own
+two-corner session and the Vt swap stage read -19.3 ps. The cause of that
+difference was not looked into. The Vt swap stage read as sign-off read
+on r23.
+
+Vt swap stage
+-------------
+
+.. code-block:: text
+
+   vt_swap: before: setup -19.3 ps (TNS -0.02 ns), hold 9.4 ps, SLVT 2069 of 97819 (2.1%)
+   vt_swap: setup pass 1: 1 endpoints under the margin, 7 cells swapped
+   vt_swap: after 7 data path cells: setup 14.3 ps (TNS 0.00 ns), hold 9.4 ps, SLVT 2076 of 97819 (2.1%)
+
+On r23 this stage read what sign-off then read. On r26 it leaves setup,
+hold, slew and capacitance met at SS in the functional mode, as the stage
+times them. The other corners and the scan mode, DRC, LVS, IR drop and the
+rest are judged only by the whole sign-off run, which has not run on this
+layout.
+
+What was not done
+-----------------
+
+- The final stage, GDS, ``make signoff SIGNOFF_FLAGS=--record`` and
+  ``make check-final`` have not run on r26. The build folder stays on the
+  machine outside the repository, and make continues from the stage
+  hashes.
+- The ECO route's move of one path from +9.8 ps to -19.3 ps was not traced
+  to a net.

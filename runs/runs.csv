@@ -52,3 +52,6 @@ r26,41d6ce9,placed,-0.0447,-0.0447,,,,,93482,"RTL of 6aff3e6 (fcee0f5 mends and 
 r26,41d6ce9,cts,-0.0039,-0.004,0.0092,,,,95879,"insertion 335.7 to 390.2 ps (mean 365.6), register skew 40.4 ps, ports within 29.9 ps, tree pin slew 85.6 ps"
 r26,41d6ce9,groute,0.0057,0,0.0021,3,,,97566,"1.15 times the layer RC, fourth route: +5.7 ps, hold +2.1 ps; 3 tracks of overflow in 2 routing cells (M4, M5, M7); 22 slew pins, worst 428.5 ps on two BUFx2 nets of 11 loads; SLVT 2.1%"
 r26,41d6ce9,route,,,,,0,,,"detailed route at 12 threads: 0 violations after iteration 7 (53,430 12,663 11,122 438 23 4 4 0), 2 h 13 min, peak 35.2 GB, from a global route with 3 tracks of overflow"
+r26,41d6ce9,skew,,,,,,,,"route's own extraction: no failing setup endpoint, so no capture leaf qualified; 0 buffers"
+r26,ee3a35a,eco,-0.0193,-0.02,0.0094,0,0,,97819,"repair: +9.8 ps, hold +0.3 ps, 13 slew pins before; 109 slew buffers, 136 hold buffers, 7 resized, 252 cells and 469 nets; whole block routed from guides (unchanged nets on the route stage's guides) at 12 threads: 0 violations after iteration 8 (53,885 13,130 11,548 469 33 10 9 9 0), 2 h 05 min, peak 36.1 GB; own extraction -19.3 ps on one endpoint, hold +9.4 ps, no slew or capacitance violation"
+r26,ee3a35a,swap,0.0143,0,0.0094,,,,97819,"7 data path cells to SLVT, none undone; SLVT 2.1%; final, GDS and sign-off not run yet"

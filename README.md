@@ -120,11 +120,16 @@ runs/r24_clock_tree.rst). Placed with ideal clocks it reads -44.7 ps on one
 endpoint, within the 5% of the period. After the tree the mean insertion
 delay is 365.6 ps, register skew 40.4 ps and setup -3.9 ps. At global
 route setup reads +5.7 ps and hold +2.1 ps, with 3 tracks of overflow and
-22 pins over the slew limit. The ECO stage now routes the whole block
-again from guides after its repair, with every unchanged net on the route
-stage's guide, because routing the changed nets into the kept wires did
-not converge on r25. The detailed route, ECO, Vt swap, final and sign-off
-stages of r26 have not finished, so this layout is not signed off and no
+22 pins over the slew limit. The detailed route ended with no violation,
+and on its own extraction no setup endpoint failed at SS. The ECO stage
+repaired slew and hold (252 cells) and now routes the whole block again
+from guides, with every unchanged net on the route stage's guide, because
+routing the changed nets into the kept wires did not converge on r25. That
+route ended with no violation, at -19.3 ps on one endpoint, hold +9.4 ps
+and no slew or capacitance miss, and the Vt swap stage then read +14.3 ps
+with 7 cells on SLVT (2.1% SLVT in all). These are the stages' own
+readings at SS in the functional mode. The final stage, GDS and the whole
+sign-off run have not run on r26, so this layout is not signed off and no
 release has been made from it.
 
 ## RTL freeze
@@ -208,8 +213,8 @@ Open:
   violations and was killed for memory in the router's stubborn tiles pass,
   twice (runs/r25_rebuild.rst). The ECO stage now routes the whole block
   again from guides, keeping the route stage's guide on every unchanged
-  net. It has not yet run on r26, so how far its route moves timing on this
-  layout is not known.
+  net. On r26 it routed clean and moved one path from +9.8 ps to -19.3 ps,
+  which the Vt swap stage took back to +14.3 ps.
 - Release 1.0 went out from this layout without sign-off (see Release 1.0).
 - The clock tree's insertion delay is 511 ps on average at SS on the final
   database (502 ps after the tree), against the aim of about 350 ps, and 15
