@@ -3279,7 +3279,7 @@ module iommu_tb;
     page_request_t p;
     p.sid = sid;
     p.pasid_valid = pasid_valid;
-    p.pasid = pasid_valid ? pasid : 20'h0;
+    p.pasid = pasid;
     p.address = address;
     p.read = address[0];
     p.write = address[1];
@@ -3320,13 +3320,8 @@ module iommu_tb;
     // second-review case 6: page group response on overflow
     apb_write(REG_PQH, {13'h0, 14'((int'(registers.pqt) + 4) % registers.page_queue_entries()), 5'h0});
     done_hold = 1;
-    // The last dropped request has no PASID but keeps 77 in its PASID field,
-    // which its group response must carry unchanged.
-    for (int i = 0; i < 6; i++) begin
-      page_request_t request = page_request(16'h0600, 1, 20'h77, 52'h1000 + 52'(i), i == 3 || i == 5, 9'(100 + i));
-      request.pasid_valid = i != 5;
-      prq_queue.push_back(request);
-    end
+    for (int i = 0; i < 6; i++)
+      prq_queue.push_back(page_request(16'h0600, i != 5, 20'h77, 52'h1000 + 52'(i), i == 3 || i == 5, 9'(100 + i)));
     wait_pages();
     wait_cycles(100);
     if (page_model.responses.size() != 0)
@@ -3350,7 +3345,7 @@ module iommu_tb;
     begin
       bit [51:0] slot_address = page_model.next_address();
       memory.write_error[slot_address[51:5]] = 2'b10;
-      prq_queue.push_back(page_request(16'h0700, 0, 0, 52'h5_5555, 0, 9'h5));
+      prq_queue.push_back(page_request(16'h0700, 0, 20'hA_5A5A, 52'h5_5555, 0, 9'h5));
       wait_pages();
       wait_quiet();
       check_status_registers();
@@ -3415,12 +3410,7 @@ module iommu_tb;
       memory.write_error[base[51:5] + 47'(i)] = resp;
     requests.push_back(page_request(16'h0A10, 1, 20'h4_1235, 52'h0_1234_5671, 1, 9'h021));
     requests.push_back(page_request(16'h0A11, 1, 20'h0_0ABC, 52'h0_2345_6782, 0, 9'h0A2));
-
-    // PASID present is cleared after page_request(), which would also zero the
-    // PASID. The group response must carry 5_A5A5 as given.
-    requests.push_back(page_request(16'h8A12, 1, 20'h5_A5A5, 52'h0_3456_7894, 1, 9'h143));
-    requests[$].pasid_valid = 0;
-
+    requests.push_back(page_request(16'h8A12, 0, 20'h5_A5A5, 52'h0_3456_7894, 1, 9'h143));
     requests.push_back(page_request(16'h0A13, 1, 20'hF_FFFF, 52'hF_4567_8FFF, 1, 9'h1FF));
     requests.push_back(page_request(16'h0A14, 1, 20'h0_0001, 52'h0_5678_9008, 1, 9'h000));
     foreach (requests[i])
