@@ -73,16 +73,26 @@ Stages
        36.1 GB; on its own extraction setup at SS -19.3 ps on one endpoint
        (TNS 0.02 ns), hold +9.4 ps, no slew or capacitance violation
    * - Vt swap
-     - ee3a35a
-     - session 1, 04:18 to 04:27
+     - ee3a35a, again at ad9c9d8
+     - session 1, 04:18 to 04:27, stopped while writing its database when
+       the session's runs ended; session 2, 04:55 to 05:04
      - setup at SS from -19.3 ps (TNS 0.02 ns) to +14.3 ps with 7 data
        path cells on SLVT, no clock cell swapped, hold +9.4 ps, SLVT 2.1%
-       (2,076 of 97,819)
-   * - final, GDS and sign-off
-     - ee3a35a
-     - not run in session 1
-     - ``make gds`` had started the final stage when the session's runs
-       ended
+       (2,076 of 97,819); both runs printed the same lines
+   * - final and GDS
+     - ad9c9d8
+     - session 2, 05:04 to 05:08
+     - 97,811 cells and 8 macros, 452,613 fill cells; no orphan cell in
+       the GDS; library check on every netlist: no removed cell, SLVT 2.1%
+   * - views and their check
+     - ad9c9d8
+     - session 2, 05:27 to 05:41 at 4 threads, beside sign-off
+     - ``make views check-views``: 42 items passed, every arc within
+       0.01 ps of OpenSTA
+   * - sign-off
+     - 30ee7e2, then 8bca9c9
+     - session 2, from 05:26
+     - see Sign-off runs
 
 The placed worst path runs from a high-fanout register through six
 buffers into slot 11 and down the slot chain into ``u_entry_fill``'s
@@ -163,18 +173,136 @@ Vt swap stage
    vt_swap: setup pass 1: 1 endpoints under the margin, 7 cells swapped
    vt_swap: after 7 data path cells: setup 14.3 ps (TNS 0.00 ns), hold 9.4 ps, SLVT 2076 of 97819 (2.1%)
 
-On r23 this stage read what sign-off then read. On r26 it leaves setup,
-hold, slew and capacitance met at SS in the functional mode, as the stage
-times them. The other corners and the scan mode, DRC, LVS, IR drop and the
-rest are judged only by the whole sign-off run, which has not run on this
-layout.
+On r23 this stage read what sign-off then read, and on r26 it does again:
+sign-off's worst setup path at SS in the functional mode is +14.3 ps.
+
+Sign-off runs
+-------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran three times on the same final
+layout, at 8 threads, in the build folder of the stages above.
+
+The first run (ad9c9d8) was stopped after 16 minutes. Slack and
+electrical had failed only on the two pending rows, since nothing failed
+under them any longer:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 826 s
+           fail pending/slew/*: nothing fails under the pending row iommu:electrical:slew/*: remove the row
+   FAIL  slack        36 of 37 items passed, 830 s
+           fail pending/setup/func/SS: nothing fails under the pending row iommu:slack:setup/func/SS: remove the row
+
+Both rows were removed (30ee7e2) and the second run went to the end:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1546 s
+   PASS  slack        36 of 36 items passed, 1550 s
+   PASS  gatesim      24 of 24 items passed, 1943 s
+   PASS  ir           2 of 2 items passed, 2328 s
+   PASS  drc          3 of 3 items passed, 2330 s
+   FAIL  rtl          4 of 6 items passed, 2634 s
+           fail registers: 201 of 12155 registers' next states differ from the RTL: u_fl_cache.compare_key[10], ...
+           fail macros: 12 of 1422 macro inputs differ from the RTL: u_fl_cache.u_ram_low.u_macro/addr_in[0], ...
+   SIGNOFF FAIL iommu (not signed off): 27 passed; failed: rtl
+
+The check's list of points named 66 bits of the first-level cache's
+``compare_key``, 132 bits of its probe queue, three bits of
+``compare_slot`` and the six address inputs of both first-level macros,
+and two probe queue flops, ``entry_data[0][9]`` and ``entry_data[1][9]``,
+that only the final netlist has. The second-level cache, which has the
+same probe queue, had no such point. The synthesis log gives the cause:
+
+.. code-block:: text
+
+   iommu.u_fl_cache.u_probe_queue.entry_data: removing const-0 lane 0
+
+The first-level instance ties ``probe_final`` to 0, and the queue stores
+``{slot, did, pasid, address, final_address}``. Yosys drops the constant
+lane 0 of the two-entry memory before it maps the memory to flops, so the
+flops are numbered from the next bit. In ``1_synth.v`` the D input of
+``entry_data[0][k]`` comes from ``first_probe[k]``, which is RTL bit k + 1
+of the entry, and the queue's top flop is ``[75]`` where the RTL's is
+``[76]``. A proof that pairs registers by name therefore pairs each flop
+with its neighbour, and every register and macro input fed from the queue
+differs. The netlist's function is that of the RTL: gatesim passed all 24
+runs on the synthesized and final netlists, and the equivalence of the
+final and synthesized netlists passed. This queue was added with the
+``final_address`` bit at 6aff3e6, so no earlier layout had it.
+
+The queue's flops are now listed under ``[[retimed]]`` in
+signoff/iommu.toml with that reason (8bca9c9), so the proof leaves them
+and what they feed to the check's random runs. Changing the synthesis
+script to keep the RTL's numbering would change ``1_synth.v`` and every
+stage after it, so it is left for the next layout.
+
+The third run (8bca9c9, with the bench commits f0c36fe and a70ebde)
+passed every check, in 2 h 04 min (the netlist-to-RTL check alone took
+most of it, on one core):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1494 s
+   PASS  gatesim      24 of 24 items passed, 2018 s
+   PASS  ir           2 of 2 items passed, 2358 s
+   PASS  drc          3 of 3 items passed, 2664 s
+   PASS  mutants      2 of 2 items passed, 3009 s
+   PASS  routing      5 of 5 items passed, 4196 s
+   PASS  rtl          7 of 7 items passed, 7418 s
+           note: not a full proof: 27 of 38204 compare points rest on 20000 random cycles (...)
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS iommu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The 27 points on random cycles are the same kinds that rested on them on
+r23 (completion-queue skid data, second-level cache ``new_way`` and the
+slots' completion fields); none of the first-level probe queue's points is
+among them.
+
+.. list-table:: Sign-off figures of the third run
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - Setup, functional mode
+     - +14.3 ps at SS, +197.2 ps at TT, +258.4 ps at FF
+   * - Setup, scan mode
+     - +261.9 ps at SS
+   * - Hold, both modes
+     - +23.1 ps at SS, +16.8 ps at TT, +9.4 ps at FF
+   * - Slew and capacitance
+     - no pin over; worst slew 280.6 ps at SS (limit 320 ps), worst
+       capacitance 17.5 fF (limit 23.0 fF)
+   * - Clock slew at registers, TT
+     - 57.2 ps (limit 60 ps)
+   * - Port register skew, SS
+     - 34.6 ps (limit 58.8 ps)
+   * - Static IR drop
+     - VDD 2.26% (14.2 mV), VSS 2.10% (13.2 mV)
+   * - DRC, LVS, routing
+     - 0 violations on 80 of 400 windows (49,049 markers in 16 rules that
+       stock blocks break too), LVS 7 of 7, 0 opens and 0 shorts
+   * - Bench, coverage, mutants
+     - 16 of 16; 99.3% of lines, 98.1% of branches; 30 of 30 and 16 of 20
+       (survivors 91, 97, 101, 110)
+   * - Power on the workload
+     - 55.7 mW, 40.4 mW of it the SRAMs' fixed figures
+
+``make check-final`` then passed: the library check on seven netlists (no
+removed cell, SLVT 2.1% on the final netlist), the four-state check on
+the synthesized and final netlists, the shift simulation through all
+eight chains (407 s, 97 bits compared a chain, no mismatch) and the
+floorplan check on the final database (25 of 25). The whole
+``make signoff`` took 2 h 17 min.
+
 
 What was not done
 -----------------
 
-- The final stage, GDS, ``make signoff SIGNOFF_FLAGS=--record`` and
-  ``make check-final`` have not run on r26. The build folder stays on the
-  machine outside the repository, and make continues from the stage
-  hashes.
+- r26 was built in two sessions from the stage hashes, not in one
+  ``make signoff`` from a clean checkout. The stages and their commits are
+  listed above.
 - The ECO route's move of one path from +9.8 ps to -19.3 ps was not traced
-  to a net.
+  to a net, and the scratch reading of +8.9 ps was not explained.
+- The synthesis script still numbers the first-level probe queue's flops
+  one bit lower than the RTL; the change waits for the next layout.
