@@ -19,14 +19,9 @@ The SoC connects it as follows:
   ports on the north edge;
 - VDD and VSS on the M8 and M9 mesh over the whole block.
 
-The block is not signed off (see Open items). Release 1.0 is the final
-database of run r23, after its skew stage, the second run of its ECO stage
-and its Vt swap stage, and the views and the figures in these notes come
-from it. It routes with no detailed-route violation and passes sign-off's
-DRC and LVS, but misses setup at SS by 22.3 ps on 9 endpoints and the slew
-limit on 13 pins. The views show what the SoC
-receives and how it is checked, and every figure taken from them will be
-replaced when the views are built from a signed-off database.
+The views and the figures in these notes come from the final layout of run
+r26, which passed the whole sign-off run (``SIGNOFF PASS``) and the
+project's own checks.
 
 Outline
 -------
@@ -52,12 +47,12 @@ Pins
 ----
 
 Every signal pin sits on the die edge of its interface. The positions below
-are those of run r23, measured from the south edge for the west and east
+are those of run r26, measured from the south edge for the west and east
 pins and from the west edge for the north pins. The flow places the pins of
 each interface together, so the span can move between layouts, but the
 edge and the layers cannot.
 
-.. list-table:: Pins of run r23
+.. list-table:: Pins of run r26
    :header-rows: 1
 
    * - Ports
@@ -68,7 +63,7 @@ edge and the layers cannot.
    * - ``rc_prq_*``
      - 105
      - west
-     - M4 (48), M6 (57)
+     - M4 (43), M6 (62)
      - 105.4 to 189.4
    * - ``rc_req_*``
      - 115
@@ -79,32 +74,32 @@ edge and the layers cannot.
      - 81
      - west
      - M4 (37), M6 (44)
-     - 201.5 to 207.1
+     - 201.5 to 209.5
    * - ``rc_inv_*``
      - 131
      - west
-     - M4 (76), M6 (55)
-     - 262.6 to 290.0
+     - M4 (73), M6 (58)
+     - 262.6 to 293.2
    * - ``axi_w*``
      - 290
      - east
-     - M4 (230), M6 (60)
-     - 115.5 to 189.2
+     - M4 (211), M6 (79)
+     - 115.5 to 189.1
    * - ``axi_r*``
      - 265
      - east
-     - M4 (163), M6 (102)
-     - 141.7 to 275.4
+     - M4 (170), M6 (95)
+     - 131.9 to 275.4
    * - ``axi_ar*``, ``axi_aw*``, ``axi_b*``
      - 129
      - east
-     - M4 (93), M6 (36)
-     - 192.3 to 272.0
+     - M4 (97), M6 (32)
+     - 192.3 to 275.0
    * - ``apb_*``, ``irq``
      - 82
      - north
      - M5 (82)
-     - 43.5 to 96.9
+     - 43.8 to 96.9
    * - ``clk``, ``pclk``, ``rst_n``, ``presetn``
      - 4
      - north
@@ -113,11 +108,11 @@ edge and the layers cannot.
    * - ``scan_*``
      - 17
      - north
-     - M5 (9), M7 (8)
-     - 7.0 to 96.1
+     - M5 (14), M7 (3)
+     - 28.5 to 96.1
 
 That is 432 pins on the west edge, 684 on the east edge and 103 on the north
-edge, 1,219 in all, plus VDD and VSS. On the north edge eight scan pins
+edge, 1,219 in all, plus VDD and VSS. On the north edge three scan pins
 use M7, which the Translation unit plan (section Floorplan) allows there.
 
 Budgets
@@ -195,11 +190,11 @@ Clocks and resets
      - 10 ns
 
 The clock pins of the timing views carry the insertion delay as
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. In the views of run r23 they span these
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. In the views of run r26 they span these
 ranges, from the earliest register to the latest. The SRAMs have only
 typical views, so their own clock arrivals at SS and FF are estimates.
 
-.. list-table:: Insertion delay in the views of run r23 (ps)
+.. list-table:: Insertion delay in the views of run r26 (ps)
    :header-rows: 1
 
    * - Clock
@@ -207,17 +202,16 @@ typical views, so their own clock arrivals at SS and FF are estimates.
      - TT
      - FF
    * - ``clk``
-     - 403 to 559
-     - 301 to 409
-     - 242 to 324
+     - 269 to 379
+     - 215 to 303
+     - 181 to 258
    * - ``pclk``
-     - 71 to 88
-     - 51 to 64
-     - 40 to 50
+     - 56 to 70
+     - 42 to 54
+     - 35 to 45
 
-The ``clk`` spread includes the skew stage's buffers, which delay 146 leaf
-groups of registers inside the block by one or two buffers; no port
-register is on such a leaf.
+The skew stage added no buffer on this layout, so every ``clk`` leaf is
+built by the clock tree stage.
 
 The block is timed with 35 ps of setup and 8 ps of hold uncertainty. The
 views carry none, so the SoC adds its own.
@@ -294,14 +288,13 @@ origin on the 21.6 um pitch of the SoC mesh in both directions. The
 abstract leaves M8 and M9 unblocked so that the SoC mesh can overlap the
 pins, and the SoC must put nothing else on those layers over the block.
 
-Sign-off judged the static drop of run r23 (final database, after its Vt
-swap stage) at SS with the supply ideal on the five M9 pin shapes of
-each net: 2.26% (14.2 mV) on VDD and 2.10% (13.2 mV) on VSS, against the
-limit of 2.5%, on the workload of the testbench. These figures are
-estimates, because the SRAM power is the specification's fixed 3 mW or
-2 mW per macro rather than a model. The drop in the SoC grid up to these
-pins adds to the block's own, so at the r23 figures only 0.24% (1.5 mV)
-of the limit is left for the SoC.
+Sign-off judged the static drop of run r26 at SS with the supply ideal on
+the five M9 pin shapes of each net: 2.26% (14.2 mV) on VDD and 2.10%
+(13.2 mV) on VSS, both worst at the PASID tag macro, against the limit of
+2.5%, on the workload of the testbench. These figures are estimates,
+because the SRAM power is the specification's fixed 3 mW or 2 mW per macro
+rather than a model. The drop in the SoC grid up to these pins adds to the
+block's own, so only 0.24% (1.5 mV) of the limit is left for the SoC.
 
 Scan
 ----
@@ -311,9 +304,9 @@ at 1 and both clocks run at 10 ns from the tester. ``scan_en`` is also the
 test enable of every clock gate, so each gate is open while the chains
 shift. Every flop is a scan flop (``SDFH``), whose only output is QN. Each
 stage therefore inverts, and a bit leaves a chain inverted when the chain
-has an odd number of flops (chains 3 to 6 in r23).
+has an odd number of flops (chains 3 to 6 in r26).
 
-.. list-table:: Scan chains of run r23
+.. list-table:: Scan chains of run r26
    :header-rows: 1
 
    * - Chain
@@ -323,11 +316,11 @@ has an odd number of flops (chains 3 to 6 in r23).
    * - 0 to 2
      - ``scan_in[0:2]``, ``scan_out[0:2]``
      - ``clk``
-     - 1,618 each
+     - 1,662 each
    * - 3 to 6
      - ``scan_in[3:6]``, ``scan_out[3:6]``
      - ``clk``
-     - 1,617 each
+     - 1,661 each
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``pclk``
@@ -336,7 +329,7 @@ has an odd number of flops (chains 3 to 6 in r23).
 No chain mixes clocks or ends on a synchronizer's first stage. The chains
 are stitched by location after the power grid, so their lengths and end
 flops can change with each layout. The shift simulation of the project's
-own checks passed through all eight chains of the final layout of r23. In
+own checks passed through all eight chains of the final layout of r26. In
 the functional mode sign-off holds ``scan_en`` at 0, and the functional
 ports keep their budgets in the scan mode, since they stay connected while
 the chains shift.
@@ -347,10 +340,10 @@ Views
 ``make views`` builds every view into ``build/iommu/views`` from the final
 database, its GDS and the committed constraints. ``make check-views`` then
 compares them with the final database (see Checks of the views). On the
-final database of run r23 the views took about 8 minutes at 8 threads and
-the check about 5 minutes, beside a sign-off run. Each timing model session
-took about 2 minutes, of which ``write_timing_model`` itself took under 20
-seconds. The rest goes to reading the database and the SPEF.
+final database of run r26 the views and the check took 14 minutes at 4
+threads, beside a sign-off run. Each timing model session took about 2
+minutes, of which ``write_timing_model`` itself took under 30 seconds. The
+rest goes to reading the database and the SPEF.
 
 .. list-table::
    :header-rows: 1
@@ -416,11 +409,7 @@ three corners, as it does in sign-off. Its hierarchy divider is ``|``, not
 ``/``, because the slots' gated clock nets have a slash in their flat names
 (for example ``clknet_u_walker.slot[9].u_slot/u_clock_gate.u_icg_leaf5``).
 A reader that splits those names at the slash misses about 1,000 clock
-nets, as OpenSTA did with ``/`` (STA-1650) in release 1.0's timing models
-and clock report. Rebuilt from release 1.0's layout with ``|``, the models
-differ in 17 or 18 values a corner, all on ``scan_in`` arcs and the clock's
-tree path, by at most 13.7 ps (SS); the functional port arcs are
-unchanged. In OpenSTA, ``sta::set_path_divider |`` before
+nets (STA-1650 in OpenSTA). In OpenSTA, ``sta::set_path_divider |`` before
 ``read_spef`` reads the file as written.
 
 The two SDC files are the block's own constraints for each mode, as applied
@@ -445,16 +434,15 @@ Checks of the views
   with the same definitions (no derate, no uncertainty, input delay 0, no
   outside load). Each must agree within 1%, or 0.5 ps where that is more.
 
-On the views of run r23 (final database after the Vt swap stage) every
-item passed, and every arc agreed with
-OpenSTA to 0.01 ps. On the views of run r19 the check failed, as it
+On the views of run r26 every item passed (42 items), and every arc
+agreed with OpenSTA to 0.01 ps. On the views of run r19 the check failed, as it
 must, on a copy of the views without the ``rc_req_valid`` pin and on one
 whose TT setup arc of ``rc_req_valid`` was made 5% larger. ``tests/cases/bad_inputs/run.sh`` makes
 both faults (case ``views``).
 
 ``make views`` also runs the library check on the hand-off netlist. On the
-netlist of run r23 it found 95,426 cells, none outside the reduced library,
-and 8,295 SLVT cells (8.7%).
+netlist of run r26 it found 97,811 cells, none outside the reduced library,
+and 2,076 SLVT cells (2.1%).
 
 Reduced library
 ---------------
@@ -493,12 +481,6 @@ hand-off netlist.
 Open items
 ----------
 
-- The block is not signed off. Every miss of the last whole sign-off run
-  (run r23 after its Vt swap stage) stands in ``signoff/pending`` with its
-  figure: setup at SS in the functional mode (-22.3 ps on 9 endpoints) and
-  slew (13 pins at SS, 7 at TT and FF).
-  The missed setup paths run between registers inside the block, so they
-  do not show in the timing views, which model the ports only.
 - The LEF and Liberty views are not committed. At release they go under
   ``views/`` with ``[[rebuilt]]`` entries in the sign-off configuration,
   which hold them equal to the views that the release rebuilds.
