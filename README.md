@@ -66,7 +66,7 @@ SRAM power, so they are estimates where a path or a rail meets a macro.
 | Static IR drop | at most 2.5% per rail | VDD 2.26% (14.2 mV), VSS 2.10% (13.2 mV), both at the PASID tag macro; power 55.7 mW on the workload | whole sign-off |
 | DRC, LVS, routing | no error class beyond a stock block's | DRC 0 violations (deck on 80 of 400 windows; 49,049 markers in 16 rules that stock blocks break too), LVS 7 of 7 items, routing 0 violations and 0 opens | whole sign-off |
 | Equivalence, final to synthesized netlist | proved | passed | whole sign-off |
-| Final netlist against the RTL | proved | passed, 7 of 7 items; not a full proof: 27 of 38,204 compare points (completion-queue skid data, second-level cache `new_way` and slot completion fields) rest on 20,000 random cycles, and the first-level probe queue is listed as moved registers | whole sign-off |
+| Final netlist against the RTL | proved | passed, 7 of 7 items; not a full proof: 27 of 38,204 compare points (completion-queue skid data, second-level cache `new_way` and slot completion fields) rest on 20,000 random cycles, and the first-level probe queue is listed as moved registers (see Open) | whole sign-off |
 
 Every run is in runs/runs.csv, with a record for each run that decided
 something.
@@ -126,17 +126,21 @@ Closed so far:
   choices, so the slot chains meet timing after the route (run r26).
 - Own checks: floorplan and scan targets with the frozen outline, library,
   four-state reset simulation on RTL and netlists, scan shift through every
-  chain. On the final layout of r26 all pass (`make check-final`: library on seven netlists, four-state on the synthesized and final netlists, shift through all eight chains, shift through all eight chains in 407 s, floorplan 25 of 25 on the final database). Each has been seen to fail on a bad input
+  chain. On the final layout of r26 all pass (`make check-final`: library
+  on seven netlists, four-state on the synthesized and final netlists,
+  shift through all eight chains in 407 s, floorplan 25 of 25 on the final
+  database). Each has been seen to fail on a bad input
   (runs/own_checks_bad_inputs.rst).
 
 Open:
 
-- The netlist-to-RTL proof leaves the first-level cache's probe queue, and
-  what it feeds, to the check's random runs (`[[retimed]]` in
-  signoff/iommu.toml). Yosys drops the queue's constant `final_address`
-  lane before it maps the two-entry memory to flops, so the flops are
-  numbered one bit lower than the RTL's (runs/r26_rebuild.rst, section
-  Sign-off runs). A synthesis script that keeps the RTL's numbering changes
+- The first-level cache's probe queue is listed as moved registers
+  (`[[retimed]]` in signoff/iommu.toml), so the netlist-to-RTL proof does
+  not pair its flops by name. Yosys drops the queue's constant
+  `final_address` lane before it maps the two-entry memory to flops, so
+  the flops are numbered one bit lower than the RTL's (runs/r26_rebuild.rst,
+  section Sign-off runs). In the passing run none of the queue's points
+  rested on the random cycles. A synthesis script that keeps the RTL's numbering changes
   `1_synth.v` and so every later stage, and waits for the next layout.
 - The ECO stage's route of the whole block moved one path from +9.8 ps to
   -19.3 ps, which the Vt swap stage took back to +14.3 ps. That move was
