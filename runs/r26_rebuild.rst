@@ -232,8 +232,9 @@ final and synthesized netlists passed. This queue was added with the
 ``final_address`` bit at 6aff3e6, so no earlier layout had it.
 
 The queue's flops are now listed under ``[[retimed]]`` in
-signoff/iommu.toml with that reason (8bca9c9), so the proof leaves them
-and what they feed to the check's random runs. Changing the synthesis
+signoff/iommu.toml with that reason (8bca9c9), so the proof no longer
+pairs them by name; what it cannot prove there rests on the check's random
+runs. Changing the synthesis
 script to keep the RTL's numbering would change ``1_synth.v`` and every
 stage after it, so it is left for the next layout.
 
