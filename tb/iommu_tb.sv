@@ -4370,6 +4370,81 @@ module iommu_tb;
     end
   endtask
 
+  // A nested walk reads its first-level tables through second-level walks of
+  // their guest addresses, which cache the level-4, level-3 and level-2
+  // entries of the table pages' region. A later walk of a final guest page
+  // under those entries, of the same nested domain or of a second-level-only
+  // domain with the same DID, must read its leaves alone. The first walk maps
+  // its own guest page at other address bits 31:30, so that no walk of a
+  // final page meets the table pages' entries before the checked one.
+  task automatic leaf_table_region_case(int kind, int size, bit [15:0] did);
+    bit [63:0] iova_first = path(1, 2, 3, 4);
+    bit [63:0] iova_next = path(1, 2, 3, 5);
+    domain_t   d;
+    domain_t   second;
+    bit [51:0] leaf;
+    bit [51:0] leaf_gpa;
+    bit [51:0] first_gpa;
+    bit [51:0] checked_gpa;
+    request_t  warm[$];
+    request_t  checked;
+    string     entries;
+    string     what;
+    begin_leaf_case();
+
+    // The case allocates well under 512 pages, so starting on a 2 MB
+    // boundary keeps the leaf table and the checked 4 KB page in one region.
+    tables.next_page = (tables.next_page + 52'h1F_FFFF) & ~52'h1F_FFFF;
+    d = make_domain(new_sid(), 20'h0, 3, did);
+    if (kind == LEAF_SECOND)
+      second = make_domain(new_sid(), 20'h0, 2, did);
+    leaf = tables.fl_entry(d.fl_root, d.sl_root, iova_first, 1);
+    leaf_gpa = {leaf[51:12], 12'h000} + TABLE_GPA_OFFSET;
+    first_gpa = (leaf_gpa & ~52'h3FFF_FFFF) + 52'h4000_0000;
+    if (size == 0)
+      checked_gpa = tables.allocate(KIND_NONE, 0) + TABLE_GPA_OFFSET;
+    else
+      checked_gpa = (leaf_gpa & ~52'h3FFF_FFFF) + 52'h3FE0_0000;
+    if (leaf_gpa[31:30] != 0 || (size == 0 && leaf_gpa[51:21] != checked_gpa[51:21]))
+      fail($sformatf("table region case: leaf table at guest %013h and checked page at %013h %s",
+                     leaf_gpa, checked_gpa, "are not placed as the case needs"));
+
+    // mappings, first walk outside the table pages' 1 GB region
+    tables.fl_map(d.fl_root, d.sl_root, iova_first, first_gpa, 0, FL_RW | FL_US | FL_A | FL_D);
+    tables.sl_map(d.sl_root, 64'(first_gpa), 52'h8_0000_4000_0000, 0, SL_R | SL_W | SL_X);
+    tables.fl_map(d.fl_root, d.sl_root, iova_next, checked_gpa, 0, FL_RW | FL_US | FL_A | FL_D);
+    tables.sl_map(d.sl_root, 64'(checked_gpa), 52'h8_0000_8000_0000, size, SL_R | SL_W | SL_X);
+
+    // warm walks
+    counted_did = did;
+    counted_pasid = 20'h0;
+    if (kind == LEAF_SECOND)
+      warm.push_back(make_request(second.sid, 0, 0, 64'(first_gpa)));
+    warm.push_back(make_request(d.sid, 0, 0, iova_first));
+    foreach (warm[i]) begin
+      expect_reads("table region warm walk", warm[i], -1, -1);
+      if (finished[$].completion.fault)
+        fail($sformatf("table region warm walk of DID %04h at %016h faulted (%s)", did, warm[i].iova,
+                       completion_text(finished[$].completion)));
+    end
+    end_warm($sformatf("table region, DID %04h", did));
+
+    // checked walk, then the same walk again
+    if (kind == LEAF_SECOND)
+      checked = make_request(second.sid, 0, 0, 64'(checked_gpa));
+    else
+      checked = make_request(d.sid, 0, 0, iova_next);
+    if (size == 0)
+      entries = "level-4, level-3 and level-2";
+    else
+      entries = "level-4 and level-3";
+    what = $sformatf("%s: %s walk of DID %04h at guest %013h under the second-level %s entries %s %013h cached",
+                     leaf_kind_name(kind), size_name(size), did, checked_gpa, entries,
+                     "that the walk of first-level table", leaf_gpa);
+    expect_reads(what, checked, leaf_count(kind), 0);
+    expect_reads({what, ", repeated"}, checked, leaf_count(kind), 0);
+  endtask
+
   // Each kind has DIDs of its own in bits 11:8, and each pair of sizes in
   // bits 14:12. The second domain of a pair shares DID bits 3:0, DID bits
   // 4:0, every DID bit but 15, the first-level mix with another DID and
@@ -4406,6 +4481,10 @@ module iommu_tb;
       leaf_size_case(kind, did ^ 16'h0002, pasid);
       leaf_duplicate_case(kind, did ^ 16'h0004, pasid);
     end
+    leaf_table_region_case(LEAF_NESTED_SECOND, 0, 16'h0200);
+    leaf_table_region_case(LEAF_NESTED_SECOND, 1, 16'h0210);
+    leaf_table_region_case(LEAF_SECOND, 0, 16'h0220);
+    leaf_table_region_case(LEAF_SECOND, 1, 16'h0230);
     check_status_registers();
   endtask
 
