@@ -1806,11 +1806,172 @@ module iommu_tb;
     return "guest pages in the table pages' region";
   endfunction
 
+  // LARGE PAGES BESIDE 4 KB PAGES
+  function automatic bit [51:0] shared_page_host(int index, int domain, int page);
+    return 52'h8_0000_0000_0000 | (52'(index) << 40) | (52'(domain) << 36) | (52'(page) << 30);
+  endfunction
+
+  // Warm walks run one domain at a time, so that the fill count keys every
+  // read with the DID that made it. A read address holds its beat alone, so
+  // every non-leaf entry of each warm walk is also counted from the model's
+  // walk, which keeps entries that share a beat apart.
+  task automatic measure_warm_pages(string name, domain_t domains[$], request_t pages[$], int sizes[$],
+                                    request_t measured[$], inout real worst);
+    int  size_of[bit [79:0]];
+    int  reads;
+    real interval;
+    foreach (pages[i])
+      size_of[{pages[i].sid, pages[i].iova}] = sizes[i];
+
+    foreach (domains[n]) begin
+      int first = finished.size();
+      counted_did = domains[n].did;
+      counted_pasid = domains[n].pasid;
+      foreach (pages[i])
+        if (pages[i].sid == domains[n].sid)
+          send(pages[i]);
+      wait_quiet();
+      foreach (pages[i])
+        if (pages[i].sid == domains[n].sid) begin
+          void'(model.translate(pages[i], cycle));
+          foreach (model.touched[j])
+            count_fill({model.touched[j], 3'b000});
+        end
+      for (int i = first; i < finished.size(); i++) begin
+        completion_t c = finished[i].completion;
+        if (c.fault || c.size != 2'(size_of[{finished[i].request.sid, finished[i].request.iova}]))
+          fail($sformatf("%s: warm walk of DID %04h completed with %s", name, domains[n].did, completion_text(c)));
+      end
+    end
+    end_warm(name);
+
+    reads = slot_reads;
+    measure_interval(measured, 16, interval);
+    reads = slot_reads - reads;
+    if (reads != 2 * measured.size())
+      fail($sformatf("%s: %0d table reads for %0d cached translations, the leaves need %0d", name, reads,
+                     measured.size(), 2 * measured.size()));
+    $display("large pages: %s, interval %0.2f cycles", name, interval);
+    if (interval > worst)
+      worst = interval;
+  endtask
+
+  // Four domains whose first-level table pages share one 2 MB guest region.
+  // The spare page is a guest page of that region that no table uses.
+  task automatic make_shared_domains(bit [15:0] sid, bit [15:0] dids[$], output domain_t domains[$],
+                                     output bit [51:0] spare);
+    tables.next_page = (tables.next_page + 52'h1F_FFFF) & ~52'h1F_FFFF;
+    spare = tables.allocate(KIND_NONE, 0) + TABLE_GPA_OFFSET;
+    domains.delete();
+    foreach (dids[n])
+      domains.push_back(make_domain(sid + 16'(n), 20'h7, 3, dids[n]));
+  endtask
+
+  // The four domains map the same IOVAs to the same guest addresses, the
+  // first and third with 4 KB pages at both levels, the second and fourth
+  // with pages of large_size at both levels.
+  //
+  // With 2 MB pages the two 4 KB domains fill all 128 level-2 ways of each
+  // cache, so their table pages must lie in one of their 64 guest regions,
+  // and the large-page domains map that region to its host copy with their
+  // own 2 MB page, which covers their table pages as well.
+  //
+  // With 1 GB pages the 16 level-3 sets of each cache hold 64 keys, so the
+  // 4 KB domains reach 32 regions of 1 GB at most, and each large page takes
+  // two of the 64 IOVAs. The large-page domains map the table pages' region
+  // with their own 1 GB page in the same way. The 4 KB pages sit 512 MB into
+  // each region, clear of the table pages.
+  task automatic shared_page_case(string name, int index, domain_t domains[$], int large_size, bit [51:0] spare,
+                                  inout real worst);
+    bit [51:0] table_region = large_size == 2 ? spare & ~52'h3FFF_FFFF : spare & ~52'h1F_FFFF;
+    bit [51:0] guest[64];
+    bit [63:0] iova[64];
+    request_t  pages[$];
+    int        sizes[$];
+    request_t  measured[$];
+    for (int k = 0; k < 64; k++) begin
+      if (large_size == 2)
+        guest[k] = (spare & ~52'h7_FFFF_FFFF) + (52'(k / 2) << 30) + (52'(256 + k / 2) << 21) + (52'(k % 2) << 12);
+      else
+        guest[k] = (spare & ~52'h7FF_FFFF) + (52'(k) << 21) + 52'(spare[20:0]);
+      iova[k] = 64'(guest[k] & ~TABLE_GPA_OFFSET);
+    end
+
+    // A table page allocated after a large second-level page of its region
+    // would split that page, so every first level is mapped first.
+    foreach (domains[n]) begin
+      int        size = n % 2 == 1 ? large_size : 0;
+      bit [51:0] mask = (52'd1 << (12 + 9 * size)) - 1;
+      for (int k = 0; k < 64; k++) begin
+        tables.fl_map(domains[n].fl_root, domains[n].sl_root, iova[k], guest[k] & ~mask, size,
+                      FL_RW | FL_US | FL_A | FL_D);
+        pages.push_back(domain_request(domains[n], iova[k]));
+        sizes.push_back(size);
+      end
+    end
+    if (((tables.next_page - 1 + TABLE_GPA_OFFSET) ^ table_region) >> (large_size == 2 ? 30 : 21) != 0)
+      fail($sformatf("%s: first-level table pages leave the region at guest %013h", name, table_region));
+
+    // second level
+    foreach (domains[n]) begin
+      int        size = n % 2 == 1 ? large_size : 0;
+      bit [51:0] mask = (52'd1 << (12 + 9 * size)) - 1;
+      for (int k = 0; k < 64; k++) begin
+        bit [51:0] host = shared_page_host(index, n, k);
+        if (size > 0 && (guest[k] & ~mask) == table_region)
+          host = guest[k] - TABLE_GPA_OFFSET;
+        tables.sl_map(domains[n].sl_root, 64'(guest[k]), host & ~mask, size, SL_R | SL_W | SL_X);
+      end
+    end
+
+    // each page of each domain once, the domains interleaved
+    for (int i = 0; i < 64; i++)
+      foreach (domains[n])
+        measured.push_back(domain_request(domains[n], iova[(i * 23) % 64]));
+    measure_warm_pages(name, domains, pages, sizes, measured, worst);
+  endtask
+
+  // One domain maps 32 pages of 4 KB at guest address X and 32 large pages
+  // from large_base, with IOVAs equal to the guest addresses. The 1 GB pages
+  // are placed 4 GB apart so that they keep the address bits 31:30 of their base.
+  task automatic split_page_case(string name, int index, int large_size, bit [51:0] large_base, inout real worst);
+    bit [51:0] small_base = 52'h40_4000_0000;
+    bit [51:0] mask = (52'd1 << (12 + 9 * large_size)) - 1;
+    domain_t   d;
+    domain_t   domains[$];
+    request_t  pages[$];
+    int        sizes[$];
+    request_t  measured[$];
+    begin_leaf_case();
+    d = make_domain(16'h0250 + 16'(index), 20'h7, 3, 16'h6F70 + 16'(index));
+    for (int k = 0; k < 32; k++) begin
+      bit [51:0] small_page = small_base + (52'(k) << 12);
+      bit [51:0] large_page = large_base + (52'(k) << (large_size == 2 ? 32 : 21));
+      tables.fl_map(d.fl_root, d.sl_root, 64'(small_page), small_page, 0, FL_RW | FL_US | FL_A | FL_D);
+      tables.sl_map(d.sl_root, 64'(small_page), shared_page_host(index, 0, 2 * k), 0, SL_R | SL_W | SL_X);
+      tables.fl_map(d.fl_root, d.sl_root, 64'(large_page), large_page, large_size, FL_RW | FL_US | FL_A | FL_D);
+      tables.sl_map(d.sl_root, 64'(large_page), shared_page_host(index, 0, 2 * k + 1) & ~mask, large_size,
+                    SL_R | SL_W | SL_X);
+      pages.push_back(domain_request(d, 64'(small_page)));
+      sizes.push_back(0);
+      pages.push_back(domain_request(d, 64'(large_page)));
+      sizes.push_back(large_size);
+    end
+    domains.push_back(d);
+    for (int i = 0; i < 192; i++)
+      measured.push_back(pages[(i * 23) % 64]);
+    measure_warm_pages(name, domains, pages, sizes, measured, worst);
+  endtask
+
   task automatic test_large_pages();
     int  fl_sizes[11] = '{0, 0, 0, 0, 1, 1, 2, 1, 1, 2, 2};
     int  sl_sizes[11] = '{2, 2, 1, 1, 0, 0, 0, 1, 1, 2, 2};
     bit  near[11]     = '{0, 1, 0, 1, 0, 1, 1, 0, 1, 0, 1};
     real worst = 0;
+    domain_t   shared[$];
+    domain_t   control[$];
+    bit [51:0] spare;
+    bit [51:0] control_spare;
     cycle_limit = 120000;
     start_unit();
     foreach (fl_sizes[c]) begin
@@ -1863,6 +2024,28 @@ module iommu_tb;
       if (interval > worst)
         worst = interval;
     end
+
+    // four domains with shared IOVAs and guest addresses
+    begin_leaf_case();
+    make_shared_domains(16'h0240, '{16'h6F50, 16'h6F58, 16'h6F60, 16'h6F68}, shared, spare);
+    shared_page_case("DIDs 6F50, 6F58, 6F60 and 6F68 (bits 2:0 agree), 4 KB and 2 MB pages at both levels",
+                     11, shared, 1, spare, worst);
+    begin_leaf_case();
+    shared_page_case({"DIDs 6F50, 6F58, 6F60 and 6F68 (bits 2:0 agree), 4 KB and 1 GB pages at both levels",
+                      " (32 pages of 1 GB)"}, 12, shared, 2, spare, worst);
+    // The control set takes new DIDs, since one DID and PASID keep one FLPTR.
+    begin_leaf_case();
+    make_shared_domains(16'h0244, '{16'h7F50, 16'h7F59, 16'h7F62, 16'h7F6B}, control, control_spare);
+    shared_page_case("DIDs 7F50, 7F59, 7F62 and 7F6B (bits 2:0 differ), 4 KB and 2 MB pages at both levels",
+                     13, control, 1, control_spare, worst);
+
+    // one domain, 4 KB pages at X and large pages 64 GB or 65 GB above
+    split_page_case("one domain, 4 KB pages at guest 40_4000_0000 and 2 MB pages 64 GB above (bits 31:30 agree)",
+                    14, 1, 52'h50_4000_0000, worst);
+    split_page_case("one domain, 4 KB pages at guest 40_4000_0000 and 1 GB pages from 64 GB above (bits 31:30 agree)",
+                    15, 2, 52'h50_4000_0000, worst);
+    split_page_case("one domain, 4 KB pages at guest 40_4000_0000 and 2 MB pages 65 GB above (bits 31:30 differ)",
+                    16, 1, 52'h50_8000_0000, worst);
     $display("FIGURE large_page_interval_cycles %0.2f", worst);
     $display("FIGURE walk_slots %0d", slots);
   endtask
