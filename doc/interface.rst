@@ -569,13 +569,8 @@ An entry filled from a good read stays cached until the cache is cleared or a
 later fill of the same set takes its way as victim. A fill takes a free way
 when the set has one. A translation whose context, PASID and non-leaf entries
 are all cached reads only its leaf entries: one read for first-level or
-second-level translation, two for nested, none for pass-through. The one
-exception is a second-level non-leaf entry that was cached by the walk of a
-first-level table address and not yet met by the walk of a final guest
-page. Every walk of a final guest page through it whose probe comes before
-the first such walk has read the entry and offered it as a fill reads the
-entry again, at most one walk a slot. A walk that no descriptor matches is
-never restarted. The same DID and PASID must not be
+second-level translation, two for nested, none for pass-through. A walk
+that no descriptor matches is never restarted. The same DID and PASID must not be
 used by a first-level-only and a nested PASID entry at once, because they
 would share first-level cache entries whose pointers mean different things.
 Every PASID entry with a given DID must have the same SLPTR, and every one

@@ -176,13 +176,11 @@ package iommu_pkg;
     typedef struct packed {
         logic [15:0]  did;
         logic [47:12] address;
-        logic         final_address;    // final guest page, not a first-level table
     } second_probe_t;
 
     typedef struct packed {
         logic [15:0]                did;
         logic [47:12]               address;
-        logic                       final_address;
         logic [2:0]                 level;
         logic [39:0]                pointer;
         logic [3:0]                 permissions;

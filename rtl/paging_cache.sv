@@ -16,13 +16,11 @@ module paging_cache
     input  logic [15:0]                                   probe_did,
     input  logic [19:0]                                   probe_pasid,
     input  logic [47:12]                                  probe_address,
-    input  logic                                          probe_final,
     output logic                                          fill_ready,
     input  logic                                          fill_take,
     input  logic [15:0]                                   fill_did,
     input  logic [19:0]                                   fill_pasid,
     input  logic [47:12]                                  fill_address,
-    input  logic                                          fill_final,
     input  logic [2:0]                                    fill_level,
     input  logic [39:0]                                   fill_pointer,
     input  logic [3:0]                                    fill_permissions,
@@ -56,7 +54,6 @@ module paging_cache
         logic [15:0]  did;
         logic [19:0]  pasid;
         logic [47:12] address;
-        logic         final_address;
     } probe_t;
 
     // Each level owns its own sets: level 2 the upper 32, level 3 and level 4
@@ -90,29 +87,41 @@ module paging_cache
         return {way.level, way.did, way.pasid, way.address} == key;
     endfunction
 
-    // Start entries are indexed by the low bits of the DID and PASID mix and
-    // of the 1 GB region, taken whole rather than folded, so that eight
-    // consecutive DIDs and four consecutive regions get separate entries.
-    // Second-level walks of first-level tables keep entries apart from
-    // those of final guest pages. Otherwise the 4 KB mappings of the table
-    // pages pull every large data page of their region down to level 2.
-    localparam int START_BITS = FIRST_LEVEL ? 5 : 6;
+    // START FILTER
+    // Two bit tables record what has been written since the last clear: a
+    // region bit per 1 GB region hash for level-3 and level-2 entries, and a
+    // block bit per 2 MB block hash for level-2 entries. A probe starts at
+    // level 2 when both of its bits are set, at level 3 when its region bit
+    // alone is set, and at level 4 otherwise. Fills of every walk kind set
+    // the same bits, so the start never lies above a cached entry. The
+    // domain hash is the upper half of both indexes, so that two domains
+    // share bits only when their hashes agree.
+    localparam int DOMAIN_BITS = 4;
+    localparam int REGION_BITS = FIRST_LEVEL ? 3 : 4;
+    localparam int BLOCK_BITS = FIRST_LEVEL ? 3 : 4;
 
-    function automatic logic [START_BITS-1:0] start_index(input logic final_address, input logic [15:0] did,
-                                                          input logic [19:0] pasid, input logic [47:12] address);
-        logic [2:0] mix;
-        mix = did[2:0] ^ (FIRST_LEVEL ? pasid[2:0] : 3'b000);
-        if (FIRST_LEVEL) begin
-            return START_BITS'({mix, address[31:30]});
-        end else begin
-            return START_BITS'({final_address, mix, address[31:30]});
-        end
+    function automatic logic [DOMAIN_BITS-1:0] domain_hash(input logic [15:0] did, input logic [19:0] pasid);
+        logic [7:0] mix;
+        mix = did[7:0] ^ (FIRST_LEVEL ? pasid[7:0] : 8'h00);
+        return mix[3:0] ^ mix[7:4];
     endfunction
 
-    // Levels 2, 3 and 4 differ in bits 1:0, and bit 2 is set for level 4
-    // alone, so the start table keeps two bits of each.
-    function automatic logic [2:0] start_of(input logic [1:0] code);
-        return {~code[1], code};
+    function automatic logic [REGION_BITS-1:0] region_hash(input logic [47:12] address);
+        logic [REGION_BITS-1:0] hash;
+        hash = '0;
+        for (int b = 30; b < 48; b++) begin
+            hash[(b - 30) % REGION_BITS] ^= address[b];
+        end
+        return hash;
+    endfunction
+
+    function automatic logic [BLOCK_BITS-1:0] block_hash(input logic [47:12] address);
+        logic [BLOCK_BITS-1:0] hash;
+        hash = '0;
+        for (int b = 21; b < 48; b++) begin
+            hash[(b - 21) % BLOCK_BITS] ^= address[b];
+        end
+        return hash;
     endfunction
 
     // MACROS
@@ -148,8 +157,9 @@ module paging_cache
     assign read_way[2] = way_t'(high_read_data[127:0]);
     assign read_way[3] = way_t'(high_read_data[255:128]);
 
-    logic [3:0] way_valid [64];
-    logic [1:0] start_level [2**START_BITS];    // lowest level filled since the last clear
+    logic [3:0]   way_valid [64];
+    logic [2**(DOMAIN_BITS+REGION_BITS)-1:0] region_filled;
+    logic [2**(DOMAIN_BITS+BLOCK_BITS)-1:0]  block_filled;
 
     // PROBE QUEUE
     logic                 compare_valid;
@@ -183,7 +193,7 @@ module paging_cache
         .clk        (clk),
         .reset      (reset),
         .in_valid   (probe_take),
-        .in_data    ({probe_slot, probe_did, probe_pasid, probe_address, probe_final}),
+        .in_data    ({probe_slot, probe_did, probe_pasid, probe_address}),
         .ready      (probe_ready),
         .head_valid (queued_valid),
         .head_data  ({queued_slot, queued_key}),
@@ -191,15 +201,18 @@ module paging_cache
     );
 
     // START LEVEL
-    // A probe starts at the lowest level that a fill has written for its
-    // entry since the last clear and climbs on a miss, so it never starts
-    // above an entry that is still cached. The table is read in the read
-    // cycle to keep it off the slot chain in front of queued_key.
+    // The filter is read in the read cycle to keep it off the slot chain in
+    // front of queued_key.
+    logic [DOMAIN_BITS-1:0] queued_domain;
+    logic       queued_block;
+    logic       queued_region;
     logic [2:0] queued_start;
     key_t       start_key;
 
-    assign queued_start = start_of(start_level[start_index(queued_key.final_address, queued_key.did,
-                                                           queued_key.pasid, queued_key.address)]);
+    assign queued_domain = domain_hash(queued_key.did, queued_key.pasid);
+    assign queued_block = block_filled[{queued_domain, block_hash(queued_key.address)}];
+    assign queued_region = region_filled[{queued_domain, region_hash(queued_key.address)}];
+    assign queued_start = (queued_block & queued_region) ? 3'd2 : (queued_region ? 3'd3 : 3'd4);
     assign start_key = masked_key(queued_start, queued_key.did, queued_key.pasid, queued_key.address);
 
     // PROBE COMPARE
@@ -295,8 +308,8 @@ module paging_cache
     logic [3:0]                 pending_permissions;
     logic [GENERATION_BITS-1:0] pending_generation;
     logic [5:0]                 pending_set;
-    logic                       pending_final;
-    logic [START_BITS-1:0]      pending_start;
+    logic [DOMAIN_BITS+REGION_BITS-1:0] pending_region;
+    logic [DOMAIN_BITS+BLOCK_BITS-1:0]  pending_block;
     logic [5:0]                 fill_set;
     logic [3:0]                 fill_set_valid;
     logic                       fill_current;
@@ -310,7 +323,8 @@ module paging_cache
     assign fill_ready = (fill_state == F_IDLE);
     assign fill_load = fill_take;
     assign pending_set = set_of(pending_key);
-    assign pending_start = start_index(pending_final, pending_key.did, pending_key.pasid, pending_key.address);
+    assign pending_region = {domain_hash(pending_key.did, pending_key.pasid), region_hash(pending_key.address)};
+    assign pending_block = {domain_hash(pending_key.did, pending_key.pasid), block_hash(pending_key.address)};
     assign fill_current = (pending_generation == generation) & ~flush;
     assign fill_port = (fill_state == F_READ) | (fill_state == F_WRITE);
 
@@ -323,7 +337,6 @@ module paging_cache
 
     always_ff @(posedge pending_clock) begin
         pending_key <= masked_key(fill_level, fill_did, fill_pasid, fill_address);
-        pending_final <= fill_final;
         pending_pointer <= fill_pointer;
         pending_permissions <= fill_permissions;
         pending_generation <= fill_generation;
@@ -389,9 +402,8 @@ module paging_cache
             for (int s = 0; s < 64; s++) begin
                 way_valid[s] <= 4'h0;
             end
-            for (int d = 0; d < 2**START_BITS; d++) begin
-                start_level[d] <= 2'b00;
-            end
+            region_filled <= '0;
+            block_filled <= '0;
         end else begin
             case (fill_state)
                 F_IDLE: begin
@@ -403,12 +415,7 @@ module paging_cache
                     fill_state <= F_COMPARE;
                 end
                 F_COMPARE: begin
-                    // A duplicate still lowers the start entry, since the
-                    // entry may have been cached by a walk of the other kind.
                     if ((|duplicate) || !fill_current) begin
-                        if ((|duplicate) && fill_current && (pending_key.level < start_of(start_level[pending_start]))) begin
-                            start_level[pending_start] <= pending_key.level[1:0];
-                        end
                         fill_state <= F_IDLE;
                     end else begin
                         way_valid[fill_set][chosen_victim] <= 1'b0;
@@ -421,8 +428,11 @@ module paging_cache
                 default: begin
                     if (fill_current) begin
                         way_valid[fill_set][victim] <= 1'b1;
-                        if (pending_key.level < start_of(start_level[pending_start])) begin
-                            start_level[pending_start] <= pending_key.level[1:0];
+                        if (pending_key.level != 3'd4) begin
+                            region_filled[pending_region] <= 1'b1;
+                        end
+                        if (pending_key.level == 3'd2) begin
+                            block_filled[pending_block] <= 1'b1;
                         end
                     end
                     fill_state <= F_IDLE;
@@ -434,9 +444,8 @@ module paging_cache
                 for (int s = 0; s < 64; s++) begin
                     way_valid[s] <= 4'h0;
                 end
-                for (int d = 0; d < 2**START_BITS; d++) begin
-                    start_level[d] <= 2'b00;
-                end
+                region_filled <= '0;
+                block_filled <= '0;
             end
         end
     end

@@ -504,11 +504,9 @@ module walk_slot
 
     assign second_probe_fields.did = pasid_entry.did;
     assign second_probe_fields.address = guest_page[35:0];
-    assign second_probe_fields.final_address = second_final;
 
     assign second_fill_fields.did = pasid_entry.did;
     assign second_fill_fields.address = guest_page[35:0];
-    assign second_fill_fields.final_address = second_final;
     assign second_fill_fields.level = second_level + 3'd1;
     assign second_fill_fields.pointer = table_pointer;
     assign second_fill_fields.permissions = {1'b0, second_exec, second_write, second_read};

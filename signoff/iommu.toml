@@ -40,11 +40,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Flops become SDFH and the eight chains are stitched by an odb script after the power grid. The RTL ties scan_out low until then."
 
-# NETLIST AGAINST RTL
-[[retimed]]
-registers = ["u_fl_cache.u_probe_queue.entry_data*"]
-reason = "The first-level cache ties its probe queue's final_address lane to 0. Yosys drops that constant lane of the two-entry memory before mapping it to flops, so each flop of the queue takes the name of the RTL bit one below its own, and a proof that pairs registers by name pairs neighbouring bits."
-
 # STRUCTURE
 [[allow]]
 what = "constant_output"
