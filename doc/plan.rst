@@ -166,43 +166,71 @@ start. The Interface specification (section Caches) allows only the leaf
 reads when every non-leaf entry is cached, so the start must never lie above
 the lowest cached level of the walk's address.
 
-The first-level cache keeps a start table of 32 two-bit entries, indexed by
-the low three bits of the DID and PASID mix and address bits 31:30 (the 1 GB
-region). The second-level cache keeps 64, and its index adds one bit that
-tells a walk of a final guest page from a walk of a first-level table
-address. Second-level-only walks (PGTT 2) count as walks of final pages. A
-fill that is written lowers its entry to the fill's level when that is
-lower, in the cycle of its write to the set, and so does a fill that finds
-its key already cached and writes nothing. Nothing else raises an entry but
-a clear, which sets every entry to level 4 together with the way valid
-bits. A fill whose generation count is older than the cache's lowers
-nothing, as it writes nothing. A cached entry of level
-2 or 3 lowered the table entry of its own DID, PASID, walk kind and 1 GB
-region when it was written, and every address that it covers has that
-index; level 4 is the highest start anyway. So the start never lies above
-the lowest cached entry of an address for walks of its kind. It can lie
-below, after an eviction or when two domains or regions share an index,
-which costs probe cycles but never a paging read. It can lie above an entry
-cached by a walk of the other kind. Each walk of a final page that probes
-before the first such walk has offered that entry as a fill reads it again,
-and with it any lower entry of the same kind, so the cost is bounded by
-the slot count and ends with that fill. The table pages of a nested domain are usually
-mapped by 4 KB second-level pages, while its data may sit in 2 MB or 1 GB
-pages of the same region. With one entry for both kinds, every data walk of
-that region started at level 2 and climbed once or twice. A first
-table, one level per DID bits 3:0 set by the last hit or fill, started
-above cached entries after a larger-page walk of the same index (bench run
+Each cache keeps a start filter of two bit tables. A region bit is set when
+a level-3 or level-2 entry is written, and a block bit when a level-2 entry
+is written. The region table is indexed by a domain hash and a hash of
+address bits 47:30 (the 1 GB region), the block table by the domain hash and
+a hash of bits 47:21 (the 2 MB block). The domain hash is ``mix[3:0] XOR
+mix[7:4]`` with ``mix = did[7:0] XOR pasid[7:0]`` (PASID 0 in the
+second-level cache), so DIDs that differ only in bits 3:0 never share bits,
+nor do DIDs that differ only in bits 7:4. An address hash
+folds the region or block number by XOR onto its width, bit ``n`` of the
+number onto hash bit ``n mod width``. The widths are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cache
+     - Region hash
+     - Block hash
+     - Bits in all
+   * - First-level
+     - 3
+     - 3
+     - 256
+   * - Second-level
+     - 4
+     - 4
+     - 512
+
+A probe starts at level 2 when its region and block bits are both set, at
+level 3 when only its region bit is set, and at level 4 otherwise. Bits
+are set in the cycle of the fill's write to the set, and only a clear
+resets them, together with the way valid bits. A fill whose generation count
+is older than the cache's writes nothing and sets nothing, and a fill that
+finds its key already cached needs to set nothing, since the entry set its
+bits when it was written. Every address that a cached level-3 entry covers
+has that entry's region index, and every address that a cached level-2
+entry covers has its region and block indexes. Fills from every walk kind
+set the same bits, whether the walk was of a final guest page, of a
+first-level table address or of a second-level-only translation. So the
+start never lies above the lowest cached entry of an address.
+
+The start lies below it when bits are shared: after an eviction, or when
+two domains agree in their domain hash, or two regions or blocks of one
+domain agree in their address hash. That costs a probe cycle for each level
+climbed, and never a paging read. A climb lengthens the walk by two cycles,
+so at 12 slots a case where every translation climbs once costs about 0.2
+cycles of interval (5.30 against 5.50 in a scratch bench run). Two domains whose domain hashes agree, one of them with
+4 KB pages and the other with large pages at the same addresses, climb on
+every large-page translation. Two earlier designs failed the read rule. A
+start table of one level per DID bits 3:0, set by the last hit or fill,
+started above cached entries after a larger-page walk of the same index
+(bench run ``leaf_reads``). A table split by walk kind started a data walk
+above entries that a walk of a first-level table address had cached (also
 ``leaf_reads``).
 
-The table is read in the probe's read cycle, from the raw key held in the
+The filter is read in the probe's read cycle, from the raw key held in the
 probe queue, so that the slot chain into the queue register carries no
 lookup or masking (about 240 ps of the worst path after the tree in run
-r22). The read cycle then holds the table read, the key masking and the set
+r22). The read cycle then holds the hashes, the filter read, the key masking and the set
 function in front of the macro address.
 
-The bench run ``large_pages`` measures the interval over 64 distinct large
-pages a case, with data regions that share their table entry with the table
-pages and regions that do not (README, section Targets and results).
+The bench run ``large_pages`` measures the interval with large data pages
+near the table pages and away from them, with four domains that agree in
+DID bits 2:0 and mix 4 KB and large pages at the same addresses, and with
+one domain that mixes them in regions that agree in address bits 31:30
+(README, section Targets and results).
 
 Walk slots and size
 -------------------
