@@ -185,13 +185,13 @@ number onto hash bit ``n mod width``. The widths are:
      - Block hash
      - Bits in all
    * - First-level
-     - 3
-     - 3
-     - 256
+     - 2
+     - 2
+     - 128
    * - Second-level
+     - 3
      - 4
-     - 4
-     - 512
+     - 384
 
 A probe starts at level 2 when its region and block bits are both set, at
 level 3 when only its region bit is set, and at level 4 otherwise. Bits
@@ -982,12 +982,13 @@ At commit fcee0f5 it was mended for two rules of the Interface
 specification that the ports broke. A PASID-based IOTLB invalidate with G
 2 or 3 compared only the DID at the slots, so it restarted the walks of
 every PASID of its domain, and a page request with last 1 that an error
-response dropped got no page group response. At commit 6aff3e6 the
-second-level start table was split by walk kind (section Paging-cache
-start level), because large data pages that shared a table entry with the
-4 KB table pages of their domain were probed from level 2. The cycle
-counts are unchanged. The RTL of 6aff3e6 synthesizes to 85,771 cells,
-which fill 53.12% of the core at the start of placement (r26).
+response dropped got no page group response. At commit b81b9aa the
+paging-cache start table was replaced by the start filter (section
+Paging-cache start level), because a data walk read second-level entries
+again that a walk of a first-level table address had cached (bench run
+``leaf_reads``), while large data pages must still start above the 4 KB
+entries of the table pages (bench run ``large_pages``). The cycle counts
+are unchanged.
 
 An RTL change from here on needs a reason from a report, a review finding
 or a failing test, and its commit and run record name that reason.

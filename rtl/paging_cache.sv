@@ -97,8 +97,8 @@ module paging_cache
     // domain hash is the upper half of both indexes, so that two domains
     // share bits only when their hashes agree.
     localparam int DOMAIN_BITS = 4;
-    localparam int REGION_BITS = FIRST_LEVEL ? 3 : 4;
-    localparam int BLOCK_BITS = FIRST_LEVEL ? 3 : 4;
+    localparam int REGION_BITS = FIRST_LEVEL ? 2 : 3;
+    localparam int BLOCK_BITS = FIRST_LEVEL ? 2 : 4;
 
     function automatic logic [DOMAIN_BITS-1:0] domain_hash(input logic [15:0] did, input logic [19:0] pasid);
         logic [7:0] mix;
