@@ -571,3 +571,83 @@ table walk never starts above a final walk's entry in a way the Caches rule
 sees, because table walks happen only on a first-level miss; two slots
 filling one key from different kinds lower both entries; second-level-only
 walks (PGTT 2) use the final-page entries.
+
+Review of the paging-cache start filter
+---------------------------------------
+
+The start table split by walk kind broke the read rule of the Interface
+specification (section Caches): a data walk read second-level entries again
+that a walk of a first-level table address had cached. The start filter
+replaces it (plan, section Paging-cache start level), and the exception that
+the split had added to the Caches section is deleted, so DR-44, DR-45 and
+DR-47 no longer apply. One reader who had only the requirements, the changed
+plan section, the Caches section and the cache's RTL worked cases through
+it, partly on a scratch Verilator model of the cache with stub macros.
+DR-48 to DR-53 are the findings, each checked against the plan and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-48
+     - The plan said a probe reads one level a cycle and a climb costs one
+       probe cycle. A read below level 4 holds the port for its compare as
+       well, so it takes two cycles, and a climb from level 2 to level 4
+       five in all
+     - medium
+     - Plan text states the port cycles and what they cost in interval
+     - Plan text
+   * - DR-49
+     - A domain with 4 KB pages in more 2 MB blocks than its block hash has
+       values sets its whole block row, and every 2 MB page of the domain
+       then climbs once, in any region
+     - medium
+     - No change to the design, which the frozen outline leaves no room to
+       widen (768 bits needed 54.07% of the core). The plan states the case
+       as a weakness with its cost
+     - Plan text; not in the bench run ``large_pages``
+   * - DR-50
+     - DIDs that agree in bits 2:0 need not share a domain hash, so a bench
+       case built on them may measure no climbs at all; the plan's climb
+       cost came from a scratch run
+     - medium
+     - The bench run ``large_pages`` has cases with shared bits that do
+       climb (one domain with 4 KB pages and large pages 64 GB above, 5.33
+       cycles). Domains with equal domain hashes are stated in the plan as
+       a weakness with the scratch figure, and are not in the bench run
+     - bench ``large_pages``; plan text
+   * - DR-51
+     - The filter's area is not stated, and its flops are not behind a
+       clock gate
+     - low
+     - The RTL freeze section gives the cells and the utilization. The
+       bits change only on fill writes and clears and are enabled flops,
+       like the table before them; they are not gated
+     - Floorplan check on the layout of this RTL
+   * - DR-52
+     - The hashes and the filter read now sit in the read cycle in front of
+       the macro address, with no timing figure
+     - low
+     - Timed on the layout of this RTL
+     - Placed and routed timing of the layout of this RTL
+   * - DR-53
+     - The Caches section does not say which way a fill takes from a full
+       set, nor that a probe in the cycle after the victim's valid bit is
+       cleared misses the victim
+     - low
+     - No change. The read rule is stated for entries that are cached,
+       and an entry whose way is taken is no longer cached. The bench keeps
+       every set at four keys or fewer before it counts reads
+     - bench ``leaf_reads`` and ``large_pages`` (set counts)
+
+Checked and found within limits: every cached level-2 and level-3 entry has
+its bits set, in the cycle its valid bit is set; a stale or duplicate fill
+sets nothing and needs to; no probe reads in a fill's write cycle; a flush
+suppresses the write of a fill in flight; all walk kinds set the same bits;
+the domain hash uses the PASID in the first-level cache alone; the widths,
+folds and start rule match the RTL; key masking of the start and retry keys.

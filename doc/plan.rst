@@ -206,14 +206,37 @@ set the same bits, whether the walk was of a final guest page, of a
 first-level table address or of a second-level-only translation. So the
 start never lies above the lowest cached entry of an address.
 
-The start lies below it when bits are shared: after an eviction, or when
-two domains agree in their domain hash, or two regions or blocks of one
-domain agree in their address hash. That costs a probe cycle for each level
-climbed, and never a paging read. A climb lengthens the walk by two cycles,
-so at 12 slots a case where every translation climbs once costs about 0.2
-cycles of interval (5.30 against 5.50 in a scratch bench run). Two domains whose domain hashes agree, one of them with
-4 KB pages and the other with large pages at the same addresses, climb on
-every large-page translation. Two earlier designs failed the read rule. A
+The start lies below the lowest cached entry when bits are shared: after
+an eviction, or when two domains agree in their domain hash, or two
+regions or blocks of one domain agree in their address hash. That costs
+probe cycles and never a paging read. A probe below level 4 holds the cache
+port for two cycles, its read and its compare, because the queue must not
+read while a miss may still retry. A probe at level 4 holds it for one. So
+a climb from level 2 to level 3 adds two port cycles and two cycles to the
+walk, and at 12 slots a case where every translation climbs once costs
+about 0.2 cycles of interval (5.30 against 5.50 in a scratch bench run).
+The sharing that costs most is:
+
+- A domain whose 4 KB pages lie in more 2 MB blocks than its block hash
+  has values (4 in the first-level cache, 16 in the second-level cache)
+  sets its whole row of block bits. Every 2 MB page of that domain then
+  starts at level 2 and climbs once, since its own level-3 entry sets its
+  region bit.
+- Two domains whose domain hashes agree (DIDs 0x001 and 0x010, for
+  example), one with 4 KB pages and one with large pages at the same
+  addresses, share every bit, so every large-page probe climbs. A scratch
+  bench run with a three-bit domain hash, under which the bench's four
+  control domains agreed in pairs of 4 KB and 2 MB domains, measured 5.61
+  cycles (67.3 against 64). A
+  probe that climbs from level 2 to level 4 holds the port for five
+  cycles, so such a domain is held to one translation in five cycles at
+  any slot count.
+
+Neither case is in the bench run ``large_pages``. Bits are cleared only by
+a clear of the cache, so the cost lasts until the next invalidation that
+clears it.
+
+Two earlier designs failed the read rule. A
 start table of one level per DID bits 3:0, set by the last hit or fill,
 started above cached entries after a larger-page walk of the same index
 (bench run ``leaf_reads``). A table split by walk kind started a data walk
@@ -982,13 +1005,16 @@ At commit fcee0f5 it was mended for two rules of the Interface
 specification that the ports broke. A PASID-based IOTLB invalidate with G
 2 or 3 compared only the DID at the slots, so it restarted the walks of
 every PASID of its domain, and a page request with last 1 that an error
-response dropped got no page group response. At commit b81b9aa the
-paging-cache start table was replaced by the start filter (section
+response dropped got no page group response. At commits b81b9aa and
+8f253a5 the paging-cache start table was replaced by the start filter (section
 Paging-cache start level), because a data walk read second-level entries
 again that a walk of a first-level table address had cached (bench run
 ``leaf_reads``), while large data pages must still start above the 4 KB
 entries of the table pages (bench run ``large_pages``). The cycle counts
-are unchanged.
+are unchanged. The RTL of 8f253a5 synthesizes to 85,747 cells, which need
+53.51% of the core at the start by the floorplan stage's estimate (r27).
+With second-level widths of 4 and 4 and first-level 3 and 3 (768 bits) it
+needed 54.07%, over the target of 53% +-1.
 
 An RTL change from here on needs a reason from a report, a review finding
 or a failing test, and its commit and run record name that reason.

@@ -16,25 +16,26 @@ and south-east corners, and the walk slots down the middle, where most of
 the wiring runs. Pictures of earlier runs are in runs/ under their run
 names.
 
-The design is **signed off**. The whole `make signoff
-SIGNOFF_FLAGS=--record` ran on the final layout of run r26 at commit
-8bca9c9 and ended with `SIGNOFF PASS` (28 checks passed, the rest not
-applicable), and the own checks of `make check-final` passed. r26 was
-built from an empty build folder with the committed flow, one stage after
-another from the stage hashes: setup to the skew stage at 41d6ce9, the ECO
-stage at ee3a35a, and the Vt swap, final and GDS stages at ad9c9d8. No
-file that those stages read changed after ee3a35a, so `make signoff` on a
-clean checkout runs every stage from the same inputs; that rebuild has not
-been run. In the netlist-to-RTL proof the
-first-level cache's probe queue is listed as moved registers, because
-synthesis numbers its flops one bit lower than the RTL (see Open).
+The RTL at this commit is **not signed off**. Its paging caches start
+their probes from a start filter (commit b81b9aa, widths at 8f253a5) that
+replaced the start table of commit 6aff3e6, because that table let a data
+walk read second-level entries again that a walk of a first-level table
+address had cached, against the read rule of the Interface specification
+(section Caches). Its layout, run r27, is being built from an empty build
+folder (runs/r27_start_filter.rst), and no sign-off run has been made on
+it. The last signed-off layout is r26, of the RTL of 6aff3e6: the whole
+`make signoff SIGNOFF_FLAGS=--record` on its final layout at commit 8bca9c9
+ended with `SIGNOFF PASS` (28 checks passed, the rest not applicable), and
+the own checks of `make check-final` passed.
 
 ## Targets and results
 
-The figures are those of run r26 (runs/r26_rebuild.rst), the layout of the
-RTL of commit 6aff3e6 from an empty build folder, and of the whole
-`make signoff SIGNOFF_FLAGS=--record` on its final layout at commit
-8bca9c9 (runs/signoff.csv), unless a row names another run. Slack and IR
+The testbench rows are those of `make test` on the RTL of this commit.
+Every other figure is of run r26 (runs/r26_rebuild.rst), the layout of the
+RTL of commit 6aff3e6, and of the whole `make signoff
+SIGNOFF_FLAGS=--record` on its final layout at commit 8bca9c9
+(runs/signoff.csv), unless a row names another run, so those rows are not
+yet figures of this RTL. Slack and IR
 figures rest on the typical-only SRAM views and the specification's fixed
 SRAM power, so they are estimates where a path or a rail meets a macro.
 
@@ -66,7 +67,7 @@ SRAM power, so they are estimates where a path or a rail meets a macro.
 | Static IR drop | at most 2.5% per rail | VDD 2.26% (14.2 mV), VSS 2.10% (13.2 mV), both at the PASID tag macro; power 55.7 mW on the workload | whole sign-off |
 | DRC, LVS, routing | no error class beyond a stock block's | DRC 0 violations (deck on 80 of 400 windows; 49,049 markers in 16 rules that stock blocks break too), LVS 7 of 7 items, routing 0 violations and 0 opens | whole sign-off |
 | Equivalence, final to synthesized netlist | proved | passed | whole sign-off |
-| Final netlist against the RTL | proved | passed, 7 of 7 items; not a full proof: 27 of 38,204 compare points (completion-queue skid data, second-level cache `new_way` and slot completion fields) rest on 20,000 random cycles, and the first-level probe queue is listed as moved registers (see Open) | whole sign-off |
+| Final netlist against the RTL | proved | passed, 7 of 7 items; not a full proof: 27 of 38,204 compare points (completion-queue skid data, second-level cache `new_way` and slot completion fields) rest on 20,000 random cycles, and the first-level probe queue was listed as moved registers, a listing removed with the start filter (see Open) | whole sign-off |
 
 Every run is in runs/runs.csv, with a record for each run that decided
 something.
@@ -97,11 +98,11 @@ commit 0d35450 for the grant path that the first global route of the changed
 RTL showed, and at commit b1a2f43 for the write chain that a later global
 route showed (the AW and W port registers its choice). At commit fcee0f5
 it was mended for two rules of the Interface specification that the ports
-broke (sections Invalidation queue and Page request queue), and at commit
-6aff3e6 the second-level start table was split for large-page throughput;
-both have bench runs that fail without them. The outline stays frozen:
-the RTL of 6aff3e6 fills it to 53.12% at the start (floorplan check on the
-rebuild r26). An RTL change needs a reason from a report, a review
+broke (sections Invalidation queue and Page request queue), and at commits
+b81b9aa and 8f253a5 the paging-cache start table was replaced by the start
+filter for the read rule of section Caches; both have bench runs that fail
+without them. The outline stays frozen: the RTL of 8f253a5 needs 53.51% of
+the core at the start by the floorplan stage's estimate (run r27). An RTL change needs a reason from a report, a review
 finding or a failing test, recorded with it. The floorplan check holds the
 frozen outline, and the locked limits hold its area and aspect.
 
@@ -134,14 +135,29 @@ Closed so far:
 
 Open:
 
-- The first-level cache's probe queue is listed as moved registers
-  (`[[retimed]]` in signoff/iommu.toml), so the netlist-to-RTL proof does
-  not pair its flops by name. Yosys drops the queue's constant
-  `final_address` lane before it maps the two-entry memory to flops, so
-  the flops are numbered one bit lower than the RTL's (runs/r26_rebuild.rst,
-  section Sign-off runs). In the passing run none of the queue's points
-  rested on the random cycles. A synthesis script that keeps the RTL's numbering changes
-  `1_synth.v` and so every later stage, and waits for the next layout.
+- Layout r27 of the start filter RTL: synthesis to the global route in
+  this build, then the detailed route, useful skew, ECO, Vt swap, final,
+  GDS, the whole `make signoff SIGNOFF_FLAGS=--record` and `make
+  check-final`. Until then the layout rows of the targets table are of
+  r26, and the netlist-to-RTL proof has not been run without the
+  moved-register listing of the first-level probe queue, which the start
+  filter made unneeded (the queue's constant lane is gone).
+- Start filter weaknesses, stated in the plan (section Paging-cache start
+  level) and not in the bench run `large_pages`: a domain whose 4 KB pages
+  span more 2 MB blocks than its block hash has values (4 first-level, 16
+  second-level) makes every one of its 2 MB pages climb a level, and two
+  domains with equal domain hashes that map 4 KB and large pages at the
+  same addresses make every large-page probe climb (5.61 cycles, 67.3
+  against 64, in a scratch bench run where the bench's control domains
+  shared hashes in pairs). The large-page figure 5.33 x 12 = 63.96 is
+  within 64 by 0.04.
+- Bench weaknesses found while writing the start filter tests: the warm
+  walks' set count (`count_fill`) keys each read by the first entry of its
+  32-byte beat, so it can merge or miss entries in the other lanes; the
+  new large_pages cases also count every warm walk from the model's walk.
+  The reverse direction (a table-address walk through entries that a data
+  walk cached) is not built, because such a walk happens only on a
+  first-level miss, where the rule does not apply.
 - The ECO stage's route of the whole block moved one path from +9.8 ps to
   -19.3 ps, which the Vt swap stage took back to +14.3 ps. That move was
   not traced to a net. A scratch session with only the SS views loaded
