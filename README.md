@@ -41,11 +41,11 @@ SRAM power, so they are estimates where a path or a rail meets a macro.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Testbench, twelve runs on the RTL | all pass | 12 of 12 runs (sign-off `bench` 16 of 16 items); `pasid_granularity` and `page_write_errors` fail on the RTL before fcee0f5 | whole sign-off; `make test` in the CI rehearsal of 8bca9c9 |
+| Testbench, twelve runs on the RTL | all pass | 12 of 12 runs (sign-off `bench` 16 of 16 items); `pasid_granularity` and `page_write_errors` fail on the RTL before fcee0f5, and `leaf_reads` on the RTL before b81b9aa | `make test` in the CI rehearsal of 8f253a5 |
 | Testbench on the synthesized and final netlists | all pass | `gatesim` 24 of 24 | whole sign-off |
-| Mutants caught, all and control | 85% and 70% | 30 of 30 and 16 of 20 (80%); control survivors 91, 97, 101 and 110 (see Open) | whole sign-off; CI rehearsal of 8bca9c9 |
-| Coverage of lines and branches | 90% | 99.3% of lines and 98.1% of branches | whole sign-off |
-| Translation interval times walk slots, 4 KB and large pages | at most 64 each | 5.24 x 12 = 62.9; large pages 5.30 x 12 = 63.6, worst of eleven cases of 64 distinct pages | whole sign-off and CI rehearsal |
+| Mutants caught, all and control | 85% and 70% | 30 of 30 and 16 of 20 (80%); control survivors 91, 97, 101 and 110 (see Open) | CI rehearsal of 8f253a5 |
+| Coverage of lines and branches | 90% | 99.3% of lines and 98.1% of branches | CI rehearsal of 8f253a5 |
+| Translation interval times walk slots, 4 KB and large pages | at most 64 each | 5.24 x 12 = 62.9; large pages 5.33 x 12 = 63.96, worst of 17 cases of `large_pages` (one domain with 4 KB pages and 2 MB or 1 GB pages 64 GB above); cases of domains with equal domain hashes are not in the run (see Open) | CI rehearsal of 8f253a5 |
 | Cells (estimate) | about 50,000 | 85,771 after synthesis, 93,482 placed, 95,879 after the tree, 97,566 at global route, 97,819 after the ECO and Vt swap stages, at 12 slots, the allowed count nearest the estimate | r26 |
 | Removed cells in any netlist | 0 | 0 (synthesis, placed, tree, global route, ECO, Vt swap, final, hand-off) | r26, `make check-final` |
 | SLVT share | at most 25% | 0% after synthesis, 1.8% placed and after the tree, 2.1% from global route on (2,076 of 97,819 final) | r26 |
