@@ -107,7 +107,26 @@ Stages
    * - Stage
      - Commit
      - Result
-   * - synthesis and floorplan
+   * - synthesis to placed
      - 8f253a5
-     - 85,747 cells (r26: 85,771); floorplan estimate 53.51% of the frozen
-       core at the start
+     - 85,747 cells after synthesis (r26: 85,771), 93,813 placed; floorplan
+       check 25 of 25 at 53.54% (on the CI rehearsal's placement of the
+       same commit at the same thread count); early sign-off passes.
+       Setup at SS with ideal clocks -122.7 ps, TNS 23.9 ns on 599
+       endpoints (r26: -44.7 ps on one endpoint), past the 5% of the
+       period (-59 ps)
+
+The placed misses are spread over the strip and not in the paging caches.
+The worst groups are the AW buffer's valid through the write arbiter's
+take into the slots' ``write_request`` (147 endpoints, -122.7 ps), the
+second-level probe arbiter into the slots (-113.2 ps) and ``axi_rid`` into
+the AXI master (-112.4 ps). On the worst path three wires along the strip
+take 134.5, 115.1 and 94.9 ps. The start filter's read path fails by
+71.5 ps at the first-level cache (2 endpoints): from the probe queue's
+read pointer through three XNOR levels of the hashes, the filter read
+(a NOR5 at 282.8 ps of slew) and the set function to the macro address,
+1,162 ps in all, on weak low-Vt cells that the repair had not reached. On
+r26's final layout the same path to the second-level macro took 825 ps.
+The placement of the changed netlist differs
+from r26's throughout, and the repair stopped at -373.9 ps for most of its
+iterations on the entry fill's held flag before it reached -122.7 ps.
