@@ -116,6 +116,13 @@ Stages
        endpoints (r26: -44.7 ps on one endpoint), past the 5% of the
        period (-59 ps)
 
+   * - tree
+     - 8f253a5
+     - after the tree and setup repair -34.9 ps on 6 endpoints; after hold
+       repair (1,164 hold buffers) -220.7 ps, TNS 1.58 ns, hold +9.8 ps,
+       96,141 cells, SLVT 2.4% (r26: -3.9 ps and +9.2 ps); port leaves at
+       363.2 ps mean arrival
+
 The placed misses are spread over the strip and not in the paging caches.
 The worst groups are the AW buffer's valid through the write arbiter's
 take into the slots' ``write_request`` (147 endpoints, -122.7 ps), the
@@ -130,3 +137,20 @@ r26's final layout the same path to the second-level macro took 825 ps.
 The placement of the changed netlist differs
 from r26's throughout, and the repair stopped at -373.9 ps for most of its
 iterations on the entry fill's held flag before it reached -122.7 ps.
+
+After the tree the worst paths run from ``axi_rid[3]`` into the read
+buffer's ID bits (``entry_data[*][263..266]``). Hold repair put a 171 ps
+HB4xp67 on that input, and the setup check of the hold stage found two
+failing loads behind hold buffers but could move neither ahead of its
+buffer without a hold miss::
+
+   hold buffers: 2 setup-failing loads, 0 moved ahead of their buffer, 0 buffers removed
+
+   axi_rid[3] (in)           989.6
+   hold9274/Y (HB4xp67)     1178.9   171.0 ps
+   ...
+   entry_data[0][263]/D     1672.9   slack -220.7 ps
+
+The global route stage removes hold buffers on paths within its setup
+margin before its own hold repair, so the run goes on to it.
+

@@ -59,3 +59,4 @@ r26,ad9c9d8,final,0.0143,0,0.0094,,,,97819,"Vt swap stage run again (the first r
 r26,30ee7e2,signoff (whole),0.0143,0,0.0094,,0,,97819,"whole make signoff at 8 threads: SIGNOFF FAIL, 27 passed; rtl failed on 201 registers and 12 macro inputs of the first-level cache: synthesis dropped the constant final_address lane of the probe queue and numbered its flops one bit lower than the RTL; setup +14.3 ps SS, hold +9.4 ps FF, slew, IR, DRC, LVS, routing, gatesim 24 of 24 and mutants pass (an earlier run at ad9c9d8 was stopped after 16 min, failing only on the two pending rows with nothing under them)"
 r26,8bca9c9,signoff (whole),0.0143,0,0.0094,,0,11927,97819,"whole make signoff at 8 threads on the final layout: SIGNOFF PASS, 28 passed (first-level probe queue listed as moved registers for the rtl proof); setup +14.3 ps SS, hold +9.4 ps FF, worst slew 280.6 ps, IR 2.26% VDD and 2.10% VSS, DRC LVS routing pass, rtl 7 of 7 (27 points on random cycles), mutants 30/30 and 16/20; check-final PASS; 2 h 17 min"
 r27,8f253a5,placed,-0.1227,-23.867,,,,,93813,"start filter RTL from an empty build folder; 85,747 cells after synthesis; floorplan check 25 of 25 at 53.54%; 599 failing endpoints at SS with ideal clocks, worst AW valid through the write take into slot write_request; start filter read path -71.5 ps at the first-level macro address"
+r27,8f253a5,cts,-0.2207,-1.584,0.0098,,,,96141,"after setup repair -34.9 ps on 6 endpoints; hold repair put an HB4xp67 on axi_rid[3], -220.7 ps into the read buffer ID bits; port leaves 363.2 ps mean; SLVT 2.4%"
