@@ -135,11 +135,13 @@ Closed so far:
 
 Open:
 
-- Layout r27 of the start filter RTL: synthesis to the global route in
-  this build, then the detailed route, useful skew, ECO, Vt swap, final,
-  GDS, the whole `make signoff SIGNOFF_FLAGS=--record` and `make
-  check-final`. Until then the layout rows of the targets table are of
-  r26, and the netlist-to-RTL proof has not been run without the
+- Layout r27 of the start filter RTL reached the tree stage in this build
+  (placed -122.7 ps on 599 endpoints, -220.7 ps after the tree's hold
+  repair put a hold buffer on `axi_rid[3]`; runs/r27_start_filter.rst).
+  The global route, detailed route, useful skew, ECO, Vt swap, final, GDS,
+  the whole `make signoff SIGNOFF_FLAGS=--record` and `make check-final`
+  are still to run. Until then the layout rows of the targets table are
+  of r26, and the netlist-to-RTL proof has not been run without the
   moved-register listing of the first-level probe queue, which the start
   filter made unneeded (the queue's constant lane is gone).
 - Start filter weaknesses, stated in the plan (section Paging-cache start
