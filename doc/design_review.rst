@@ -633,8 +633,11 @@ DR-48 to DR-53 are the findings, each checked against the plan and the RTL.
      - The hashes and the filter read now sit in the read cycle in front of
        the macro address, with no timing figure
      - low
-     - Timed on the layout of this RTL
-     - Placed and routed timing of the layout of this RTL
+     - Timed on the layout of this RTL. Placed in run r27 the path failed
+       by 71.5 ps at the first-level macro address, on cells that repair
+       had not yet reached; it was not among the ten worst paths after the
+       global route
+     - Placed and routed timing of run r27 and its successors
    * - DR-53
      - The Caches section does not say which way a fill takes from a full
        set, nor that a probe in the cycle after the victim's valid bit is

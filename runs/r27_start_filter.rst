@@ -152,5 +152,63 @@ buffer without a hold miss::
    entry_data[0][263]/D     1672.9   slack -220.7 ps
 
 The global route stage removes hold buffers on paths within its setup
-margin before its own hold repair, so the run goes on to it.
+margin before its own hold repair, so the run went on to it.
+
+Global route
+------------
+
+The stage did not close. Its first route read -653.7 ps (r26: -583.8 ps),
+which repair took to -30.1 ps on 22 endpoints, all on the ``axi_rid``
+paths. Each later route then read worse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route
+     - Setup at SS
+     - TNS
+     - Hold
+   * - 2
+     - -162.9 ps
+     - 1.308 ns
+     - +5.6 ps
+   * - 3
+     - -173.0 ps
+     - 1.395 ns
+     - +1.6 ps
+   * - 4 (kept)
+     - -197.6 ps
+     - 1.364 ns
+     - +10.9 ps
+
+r26 went -41.1, -26.6 and +5.7 ps over the same routes. The final database
+has 98,151 cells, SLVT 3.2%, and 4 routing cells of overflow (2 on M2, 1
+on M3, 1 on M6). Eight of the ten worst endpoints are the read buffer's ID
+bits behind ``axi_rid[3]``, where the input still passes a hold buffer
+before it fans out::
+
+   axi_rid[3] (in)                 1025.8
+   input1433/Y (BUFx12f)           1045.5
+   hold12055/Y (HB4xp67)           1227.8   182.2 ps
+   wire6915/Y (BUFx16f)            1435.3   106.6 ps of wire
+   wire3555/Y (BUFx12f)            1607.6    92.1 ps of wire
+   entry_data[0][264]/D            1679.6   slack -197.6 ps
+
+   hold buffers: 0 on setup paths within 30 ps removed
+
+The buffer's output drives the setup branch (``_51066_``), an inverter and
+a rebuffer, so it sits ahead of the split and delays the decoded ID of the
+returning beat as well as whichever load needed the hold delay. The stage's
+removal rule keeps it, since the path fails by far more than the 30 ps
+margin. The detailed route was not started: with -197.6 ps at the global
+route the run is not near timing. What the next run needs is a hold fix on
+the hold-critical load alone, behind the split, so that the decoded ID
+path keeps its setup; which load needed the hold delay was not traced.
+
+What was not run
+----------------
+
+The detailed route, useful skew, ECO, Vt swap, final, GDS, the whole
+sign-off run and the own checks on the final layout. No clock tree report
+(``make check-clock``) and no cut report were made on r27.
 

@@ -60,3 +60,4 @@ r26,30ee7e2,signoff (whole),0.0143,0,0.0094,,0,,97819,"whole make signoff at 8 t
 r26,8bca9c9,signoff (whole),0.0143,0,0.0094,,0,11927,97819,"whole make signoff at 8 threads on the final layout: SIGNOFF PASS, 28 passed (first-level probe queue listed as moved registers for the rtl proof); setup +14.3 ps SS, hold +9.4 ps FF, worst slew 280.6 ps, IR 2.26% VDD and 2.10% VSS, DRC LVS routing pass, rtl 7 of 7 (27 points on random cycles), mutants 30/30 and 16/20; check-final PASS; 2 h 17 min"
 r27,8f253a5,placed,-0.1227,-23.867,,,,,93813,"start filter RTL from an empty build folder; 85,747 cells after synthesis; floorplan check 25 of 25 at 53.54%; 599 failing endpoints at SS with ideal clocks, worst AW valid through the write take into slot write_request; start filter read path -71.5 ps at the first-level macro address"
 r27,8f253a5,cts,-0.2207,-1.584,0.0098,,,,96141,"after setup repair -34.9 ps on 6 endpoints; hold repair put an HB4xp67 on axi_rid[3], -220.7 ps into the read buffer ID bits; port leaves 363.2 ps mean; SLVT 2.4%"
+r27,8f253a5,groute,-0.1976,-1.364,0.0109,4,,,98151,"routes 2-4 read -162.9, -173.0, -197.6 ps after repairs (r26: -41.1, -26.6, +5.7); worst eight endpoints are the read buffer ID bits behind a hold buffer on axi_rid[3] ahead of its fanout; SLVT 3.2%; detailed route not started"

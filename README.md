@@ -21,9 +21,9 @@ their probes from a start filter (commit b81b9aa, widths at 8f253a5) that
 replaced the start table of commit 6aff3e6, because that table let a data
 walk read second-level entries again that a walk of a first-level table
 address had cached, against the read rule of the Interface specification
-(section Caches). Its layout, run r27, is being built from an empty build
-folder (runs/r27_start_filter.rst), and no sign-off run has been made on
-it. The last signed-off layout is r26, of the RTL of 6aff3e6: the whole
+(section Caches). Its layout, run r27, was started from an empty build
+folder and stopped after the global route at -197.6 ps of setup
+(runs/r27_start_filter.rst), and no sign-off run has been made on it. The last signed-off layout is r26, of the RTL of 6aff3e6: the whole
 `make signoff SIGNOFF_FLAGS=--record` on its final layout at commit 8bca9c9
 ended with `SIGNOFF PASS` (28 checks passed, the rest not applicable), and
 the own checks of `make check-final` passed.
@@ -135,10 +135,11 @@ Closed so far:
 
 Open:
 
-- Layout r27 of the start filter RTL reached the tree stage in this build
-  (placed -122.7 ps on 599 endpoints, -220.7 ps after the tree's hold
-  repair put a hold buffer on `axi_rid[3]`; runs/r27_start_filter.rst).
-  The global route, detailed route, useful skew, ECO, Vt swap, final, GDS,
+- Layout r27 of the start filter RTL stopped after the global route
+  (placed -122.7 ps on 599 endpoints; -197.6 ps after the global route,
+  where a hold buffer on `axi_rid[3]` ahead of its fanout delays the read
+  buffer's decoded ID; runs/r27_start_filter.rst). That hold buffer is the
+  next cause to mend before the detailed route. The detailed route, useful skew, ECO, Vt swap, final, GDS,
   the whole `make signoff SIGNOFF_FLAGS=--record` and `make check-final`
   are still to run. Until then the layout rows of the targets table are
   of r26, and the netlist-to-RTL proof has not been run without the
