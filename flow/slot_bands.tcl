@@ -95,6 +95,34 @@ proc create_slot_bands {} {
             [expr {$bottom / $dbu}] [expr {$top / $dbu}] [llength [dict get $slot_cells $index]]]
         set top $bottom
     }
+
+    # READ ID LOOKUP
+    # An R beat looks up its lane and flags by axi_rid in the ID tables
+    # before it enters the read buffer, in the same cycle. Left free, the
+    # tables followed their record registers to the slot arbiters' end of
+    # the strip (r27: 200 um south and 70 um west of the buffer), and the
+    # input path ran there and back. They are held in the east strip at
+    # mid-height, beside the read buffer and the read arbiter, in a box of
+    # 8 by 10 um, since the other cells keep out of it.
+    set id_cells {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^u_axi_master\.(lane_of_id|fill_of_id|pasid_of_id|record_)} [$inst getName]]} {
+            lappend id_cells $inst
+        }
+    }
+    if {![llength $id_cells]} {
+        error "place: no read ID table cells found"
+    }
+    set region [odb::dbRegion_create $block read_id_lookup]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $band_ux [expr {$middle_y - 5 * $dbu}] [$core xMax] [expr {$middle_y + 5 * $dbu}]
+    set group [odb::dbGroup_create $region read_id_lookup]
+    foreach inst $id_cells {
+        $group addInst $inst
+    }
+    lappend ::slot_bands $group $region
+    puts [format "read ID lookup: %.1f to %.1f um, %d cells" [expr {($middle_y - 5 * $dbu) / $dbu}] \
+        [expr {($middle_y + 5 * $dbu) / $dbu}] [llength $id_cells]]
 }
 
 proc remove_slot_bands {} {
