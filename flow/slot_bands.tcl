@@ -102,8 +102,9 @@ proc create_slot_bands {} {
     # tables followed their record registers to the slot arbiters' end of
     # the strip (r27: 200 um south and 70 um west of the buffer), and the
     # input path ran there and back. They are held in the east strip at
-    # mid-height, beside the read buffer and the read arbiter, in a box of
-    # 8 by 10 um, since the other cells keep out of it.
+    # mid-height, beside the read buffer and the read arbiter. The box is
+    # 8 by 48 um, because global placement counts 284 um2 of fixed cells into
+    # every region's area and diverged on one of 8 by 10 um (GPL-0305).
     set id_cells {}
     foreach inst [$block getInsts] {
         if {[regexp {^u_axi_master\.(lane_of_id|fill_of_id|pasid_of_id|record_)} [$inst getName]]} {
@@ -115,14 +116,14 @@ proc create_slot_bands {} {
     }
     set region [odb::dbRegion_create $block read_id_lookup]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region $band_ux [expr {$middle_y - 5 * $dbu}] [$core xMax] [expr {$middle_y + 5 * $dbu}]
+    odb::dbBox_create $region $band_ux [expr {$middle_y - 24 * $dbu}] [$core xMax] [expr {$middle_y + 24 * $dbu}]
     set group [odb::dbGroup_create $region read_id_lookup]
     foreach inst $id_cells {
         $group addInst $inst
     }
     lappend ::slot_bands $group $region
-    puts [format "read ID lookup: %.1f to %.1f um, %d cells" [expr {($middle_y - 5 * $dbu) / $dbu}] \
-        [expr {($middle_y + 5 * $dbu) / $dbu}] [llength $id_cells]]
+    puts [format "read ID lookup: %.1f to %.1f um, %d cells" [expr {($middle_y - 24 * $dbu) / $dbu}] \
+        [expr {($middle_y + 24 * $dbu) / $dbu}] [llength $id_cells]]
 }
 
 proc remove_slot_bands {} {
