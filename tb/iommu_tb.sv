@@ -1815,11 +1815,8 @@ module iommu_tb;
   // read with the DID that made it. A read address holds its beat alone, so
   // every non-leaf entry of each warm walk is also counted from the model's
   // walk, which keeps entries that share a beat apart.
-  task automatic measure_warm_pages(string name, domain_t domains[$], request_t pages[$], int sizes[$],
-                                    request_t measured[$], inout real worst);
-    int  size_of[bit [79:0]];
-    int  reads;
-    real interval;
+  task automatic warm_pages(string name, domain_t domains[$], request_t pages[$], int sizes[$]);
+    int size_of[bit [79:0]];
     foreach (pages[i])
       size_of[{pages[i].sid, pages[i].iova}] = sizes[i];
 
@@ -1844,7 +1841,12 @@ module iommu_tb;
       end
     end
     end_warm(name);
+  endtask
 
+  // Measured requests, two leaf reads each
+  task automatic measure_pages(string name, request_t measured[$], inout real worst);
+    int  reads;
+    real interval;
     reads = slot_reads;
     measure_interval(measured, 16, interval);
     reads = slot_reads - reads;
@@ -1854,6 +1856,12 @@ module iommu_tb;
     $display("large pages: %s, interval %0.2f cycles", name, interval);
     if (interval > worst)
       worst = interval;
+  endtask
+
+  task automatic measure_warm_pages(string name, domain_t domains[$], request_t pages[$], int sizes[$],
+                                    request_t measured[$], inout real worst);
+    warm_pages(name, domains, pages, sizes);
+    measure_pages(name, measured, worst);
   endtask
 
   // Four domains whose first-level table pages share one 2 MB guest region.
@@ -1963,6 +1971,113 @@ module iommu_tb;
     measure_warm_pages(name, domains, pages, sizes, measured, worst);
   endtask
 
+  // LARGE PAGES WITHOUT PASID
+  function automatic request_t request_without_pasid(domain_t d, bit [63:0] iova);
+    return make_request(d.sid, 0, 20'h0, iova);
+  endfunction
+
+  function automatic void map_nested(domain_t d, bit [63:0] iova, bit [51:0] guest, bit [51:0] host, int size);
+    bit [51:0] mask = (52'd1 << (12 + 9 * size)) - 1;
+    tables.fl_map(d.fl_root, d.sl_root, iova, guest & ~mask, size, FL_RW | FL_US | FL_A | FL_D);
+    tables.sl_map(d.sl_root, 64'(guest), host & ~mask, size, SL_R | SL_W | SL_X);
+  endfunction
+
+  function automatic string address_text(bit [51:0] address);
+    string text = $sformatf("%0h_%h_%h", address[51:32], address[31:16], address[15:0]);
+    return text.toupper();
+  endfunction
+
+  function automatic string did_text(bit [15:0] did);
+    string text = $sformatf("%04h", did);
+    return text.toupper();
+  endfunction
+
+  // 4 KB page k, either 512 KB apart over 16 blocks of 2 MB or consecutive
+  function automatic bit [51:0] small_page_offset(bit spread, int k);
+    return spread ? (52'(k / 4) << 21) + (52'(k % 4) << 19) : 52'(k) << 12;
+  endfunction
+
+  function automatic bit [31:0] next_draw(bit [31:0] state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
+  // One domain maps 64 pages of 4 KB at guest address guest (IOVA iova) and
+  // 64 large pages from 64 GB above. Guest and IOVA bases are multiples of
+  // 128 GB below 2^47, clear of the first-level table pages.
+  task automatic one_domain_case(string name, int index, bit [15:0] did, bit [51:0] guest, bit [63:0] iova,
+                                 bit spread, int large_size, bit large_alone, inout real worst);
+    domain_t  d;
+    domain_t  domains[$];
+    request_t pages[$];
+    request_t large_requests[$];
+    int       sizes[$];
+    request_t measured[$];
+    begin_leaf_case();
+    d = make_domain(16'h0300 + 16'(index), 20'h0, 3, did);
+    for (int k = 0; k < 64; k++) begin
+      bit [51:0] small_offset = small_page_offset(spread, k);
+      bit [51:0] large_offset = 52'h10_0000_0000 + (52'(k) << (12 + 9 * large_size));
+      map_nested(d, iova + 64'(small_offset), guest + small_offset, shared_page_host(index, 0, 2 * k), 0);
+      map_nested(d, iova + 64'(large_offset), guest + large_offset, shared_page_host(index, 0, 2 * k + 1),
+                 large_size);
+      pages.push_back(request_without_pasid(d, iova + 64'(small_offset)));
+      sizes.push_back(0);
+      pages.push_back(request_without_pasid(d, iova + 64'(large_offset)));
+      sizes.push_back(large_size);
+      large_requests.push_back(pages[$]);
+    end
+    domains.push_back(d);
+    warm_pages(name, domains, pages, sizes);
+
+    if (large_alone) begin
+      for (int i = 0; i < 192; i++)
+        measured.push_back(large_requests[(i * 23) % 64]);
+      measure_pages({name, ", large pages alone"}, measured, worst);
+      measured.delete();
+    end
+    for (int i = 0; i < 256; i++)
+      measured.push_back(pages[(i * 23) % 128]);
+    measure_pages(large_alone ? {name, ", every page"} : name, measured, worst);
+  endtask
+
+  // Four domains with DIDs did, did^11, did^22 and did^33, which agree in the
+  // domain hash. The first and third map 4 KB pages spread over 16 blocks of
+  // 2 MB, the second and fourth pages of large_size at the same IOVAs and
+  // guest addresses, so that all 64 IOVAs of a 1 GB domain fall in one page.
+  task automatic hashed_domains_case(string name, int index, bit [15:0] did, bit [51:0] guest, bit [63:0] iova,
+                                     int large_size, inout real worst);
+    domain_t  domains[$];
+    request_t pages[$];
+    int       sizes[$];
+    request_t measured[$];
+    begin_leaf_case();
+    for (int n = 0; n < 4; n++)
+      domains.push_back(make_domain(16'h0300 + 16'(index + n), 20'h0, 3, did ^ (16'h0011 * 16'(n))));
+    foreach (domains[n]) begin
+      int size = n % 2 == 1 ? large_size : 0;
+      for (int k = 0; k < 64; k++) begin
+        bit [51:0] offset = small_page_offset(1, k);
+        map_nested(domains[n], iova + 64'(offset), guest + offset, shared_page_host(index, n, 0) + offset, size);
+        pages.push_back(request_without_pasid(domains[n], iova + 64'(offset)));
+        sizes.push_back(size);
+      end
+    end
+    warm_pages(name, domains, pages, sizes);
+
+    // large-page domains alternate, then all four
+    for (int i = 0; i < 256; i++)
+      measured.push_back(pages[(i % 2 == 0 ? 64 : 192) + (i / 2 * 23) % 64]);
+    measure_pages({name, ", large pages alone"}, measured, worst);
+    measured.delete();
+    for (int i = 0; i < 64; i++)
+      foreach (domains[n])
+        measured.push_back(pages[n * 64 + (i * 23) % 64]);
+    measure_pages({name, ", every page"}, measured, worst);
+  endtask
+
   task automatic test_large_pages();
     int  fl_sizes[11] = '{0, 0, 0, 0, 1, 1, 2, 1, 1, 2, 2};
     int  sl_sizes[11] = '{2, 2, 1, 1, 0, 0, 0, 1, 1, 2, 2};
@@ -1972,7 +2087,8 @@ module iommu_tb;
     domain_t   control[$];
     bit [51:0] spare;
     bit [51:0] control_spare;
-    cycle_limit = 120000;
+    bit [31:0] draw;
+    cycle_limit = 150000;
     start_unit();
     foreach (fl_sizes[c]) begin
       domain_t   d;
@@ -2046,6 +2162,45 @@ module iommu_tb;
                     15, 2, 52'h50_4000_0000, worst);
     split_page_case("one domain, 4 KB pages at guest 40_4000_0000 and 2 MB pages 65 GB above (bits 31:30 differ)",
                     16, 1, 52'h50_8000_0000, worst);
+
+    // one domain, 4 KB pages over 16 blocks of 2 MB and large pages 64 GB above
+    for (int size = 1; size <= 2; size++)
+      one_domain_case({$sformatf("one domain without PASID, DID %s, 4 KB pages over 16 blocks of 2 MB at guest %s",
+                                 did_text(16'h5A30 + 16'(size)), address_text(52'h1360_0000_0000)),
+                       $sformatf(" (IOVA %s) and %s pages 64 GB above", address_text(52'h2C40_0000_0000),
+                                 size_name(size))},
+                      16 + size, 16'h5A30 + 16'(size), 52'h1360_0000_0000, 64'h2C40_0000_0000, 1, size, 1, worst);
+
+    // four domains with one domain hash, 4 KB and large pages at the same addresses
+    hashed_domains_case({"DIDs 2ECA, 2EDB, 2EE8 and 2EF9 without PASID (one domain hash), 4 KB and 2 MB pages",
+                         " over 16 blocks of 2 MB"}, 20, 16'h2ECA, 52'h1360_0000_0000, 64'h2C40_0000_0000, 1, worst);
+    hashed_domains_case({"DIDs 51A7, 51B6, 5185 and 5194 without PASID (one domain hash), 4 KB pages over 16 blocks",
+                         " of 2 MB and one 1 GB page"}, 24, 16'h51A7, 52'h1360_0000_0000, 64'h2C40_0000_0000, 2,
+                        worst);
+
+    // One domain at drawn placements, IOVA equal to the guest address. The
+    // 1 GB pass sets DID bit 15, because a DID keeps one set of tables, and
+    // keeps bits 7:0, which the caches hash.
+    draw = 32'h6A09_E667;
+    $display("large pages: placement seed %08h", draw);
+    for (int p = 0; p < 6; p++) begin
+      bit [51:0] base = 52'h1F80_0000_0000;
+      bit [15:0] did = 16'h7289;
+      if (p > 0) begin
+        draw = next_draw(draw);
+        base = 52'(draw[9:0]) << 37;
+        do begin
+          draw = next_draw(draw);
+          did = draw[15:0] & 16'h7FFF;
+        end while (did == 0 || sl_root_of.exists(did) || sl_root_of.exists(did | 16'h8000));
+      end
+      for (int size = 1; size <= 2; size++) begin
+        bit [15:0] sized_did = size == 1 ? did : did | 16'h8000;
+        one_domain_case($sformatf("one domain without PASID, DID %s, 4 KB pages at %s and %s pages 64 GB above",
+                                  did_text(sized_did), address_text(base), size_name(size)),
+                        28 + 2 * p + size, sized_did, base, 64'(base), 0, size, 0, worst);
+      end
+    end
     $display("FIGURE large_page_interval_cycles %0.2f", worst);
     $display("FIGURE walk_slots %0d", slots);
   endtask
