@@ -609,17 +609,20 @@ DR-48 to DR-53 are the findings, each checked against the plan and the RTL.
      - medium
      - No change to the design, which the frozen outline leaves no room to
        widen (768 bits needed 54.07% of the core). The plan states the case
-       as a weakness with its cost
-     - Plan text; not in the bench run ``large_pages``
+       as a weakness with its cost, and the large-page miss is listed in
+       signoff/pending
+     - bench ``large_pages`` (4 KB pages over 16 blocks of 2 MB, 2 MB pages
+       alone 5.67 cycles); plan text
    * - DR-50
      - DIDs that agree in bits 2:0 need not share a domain hash, so a bench
        case built on them may measure no climbs at all; the plan's climb
        cost came from a scratch run
      - medium
-     - The bench run ``large_pages`` has cases with shared bits that do
-       climb (one domain with 4 KB pages and large pages 64 GB above, 5.33
-       cycles). Domains with equal domain hashes are stated in the plan as
-       a weakness with the scratch figure, and are not in the bench run
+     - The bench run ``large_pages`` has cases of four domains with one
+       domain hash, built from the hash and not from DID bits, and one
+       domain at six drawn placements. The worst, 1 GB pages beside 4 KB
+       pages of the same hash, takes 6.07 cycles (72.8 against 64), listed
+       in signoff/pending
      - bench ``large_pages``; plan text
    * - DR-51
      - The filter's area is not stated, and its flops are not behind a

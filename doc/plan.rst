@@ -213,35 +213,35 @@ probe cycles and never a paging read. A probe below level 4 holds the cache
 port for two cycles, its read and its compare, because the queue must not
 read while a miss may still retry. A probe at level 4 holds it for one. So
 a climb from level 2 to level 3 adds two port cycles and two cycles to the
-walk, and at 12 slots a case where every translation climbs once costs
-about 0.2 cycles of interval (5.30 against 5.50 in a scratch bench run).
-The sharing that costs most is:
+walk. In the bench run ``large_pages``, large pages that never climb take
+5.26 to 5.31 cycles at 12 slots, and 2 MB pages that each climb once take
+5.67.
+
+The sharing that costs most is below. Both are in the bench run
+``large_pages``, whose worst case misses the large-page target of
+requirement 3 (6.07 x 12 = 72.8 against 64), and the miss is listed in
+signoff/pending.
 
 - A domain whose 4 KB pages lie in more 2 MB blocks than its block hash
   has values (4 in the first-level cache, 16 in the second-level cache)
   sets its whole row of block bits. Every 2 MB page of that domain then
   starts at level 2 and climbs once, since its own level-3 entry sets its
-  region bit.
-- Two domains whose domain hashes agree (DIDs 0x001 and 0x010, for
-  example), one with 4 KB pages and one with large pages at the same
-  addresses, share every bit, so every large-page probe climbs. A scratch
-  bench run with a three-bit domain hash, under which the bench's four
-  control domains agreed in pairs of 4 KB and 2 MB domains, measured 5.61
-  cycles (67.3 against 64). A
-  probe that climbs from level 2 to level 4 holds the port for five
-  cycles, so such a domain is held to one translation in five cycles at
-  any slot count.
+  region bit. With 4 KB pages over 16 blocks and 2 MB pages 64 GB above,
+  the 2 MB pages alone take 5.67 cycles (68.0), and 1 GB pages 5.51.
+- Domains whose domain hashes agree (DIDs 0x2ECA, 0x2EDB, 0x2EE8 and
+  0x2EF9, for example), some with 4 KB pages and some with large pages at
+  the same addresses, share every bit, so every large-page probe climbs.
+  With 2 MB pages the large pages alone take 5.64 cycles. With a 1 GB page
+  each probe climbs from level 2 to level 4 and holds the port for five
+  cycles, and the large pages alone take 6.07 cycles (72.8), the worst
+  case of the run.
 
-Neither case is in the bench run ``large_pages``. Bits are cleared only by
-a clear of the cache, so the cost lasts until the next invalidation that
-clears it.
-
-Two earlier designs failed the read rule. A
-start table of one level per DID bits 3:0, set by the last hit or fill,
-started above cached entries after a larger-page walk of the same index
-(bench run ``leaf_reads``). A table split by walk kind started a data walk
-above entries that a walk of a first-level table address had cached (also
-``leaf_reads``).
+Mixed with the 4 KB pages of the same domains, the same cases take 5.39
+to 5.98 cycles. A domain with 64 consecutive 4 KB pages and large pages
+64 GB above, at six drawn placements, takes 5.22 to 5.34. Bits are cleared
+only by a clear of the cache, so the cost lasts until the next
+invalidation that clears it. The frozen outline leaves no room for a wider
+filter, and a wider one only moves the sharing to other layouts.
 
 The filter is read in the probe's read cycle, from the raw key held in the
 probe queue, so that the slot chain into the queue register carries no
@@ -250,10 +250,8 @@ r22). The read cycle then holds the hashes, the filter read, the key masking and
 function in front of the macro address.
 
 The bench run ``large_pages`` measures the interval with large data pages
-near the table pages and away from them, with four domains that agree in
-DID bits 2:0 and mix 4 KB and large pages at the same addresses, and with
-one domain that mixes them in regions that agree in address bits 31:30
-(README, section Targets and results).
+near the table pages and away from them, and with the shared filter bits
+above (README, section Targets and results).
 
 Walk slots and size
 -------------------
@@ -730,6 +728,16 @@ or routability driving. Global placement keeps every other cell out of a
 band, so the bands leave a strip of 12 um beside the cache column for the
 caches' logic and the intake, and one of 8 um on the east edge for the AXI
 logic. The bands are removed before legalization.
+
+The AXI master's read ID tables and their record registers are held in a
+box of 8 by 48 um on the east strip at mid-height during both global
+placements, beside the read buffer and the read arbiter. An R beat looks up
+its lane and flags in them by ``axi_rid`` in the cycle that it enters the
+read buffer. Left free, they followed the record registers to the far end
+of the strip in run r27, and the input path ran 200 um there and back. The
+box is larger than the tables need, because global placement counts
+284 um2 of fixed cells into every region's area and diverged on a box of
+8 by 10 um.
 
 The placed stage buffers every port and then repairs slew, capacitance and
 fanout. Legalized in place, the repair buffers of the first pass left the

@@ -45,7 +45,7 @@ SRAM power, so they are estimates where a path or a rail meets a macro.
 | Testbench on the synthesized and final netlists | all pass | `gatesim` 24 of 24 | whole sign-off |
 | Mutants caught, all and control | 85% and 70% | 30 of 30 and 16 of 20 (80%); control survivors 91, 97, 101 and 110 (see Open) | CI rehearsal of 8f253a5 |
 | Coverage of lines and branches | 90% | 99.3% of lines and 98.1% of branches | CI rehearsal of 8f253a5 |
-| Translation interval times walk slots, 4 KB and large pages | at most 64 each | 5.24 x 12 = 62.9; large pages 5.33 x 12 = 63.96, worst of 17 cases of `large_pages` (one domain with 4 KB pages and 2 MB or 1 GB pages 64 GB above); cases of domains with equal domain hashes are not in the run (see Open) | CI rehearsal of 8f253a5 |
+| Translation interval times walk slots, 4 KB and large pages | at most 64 each | 4 KB pages 5.24 x 12 = 62.9, met; large pages 6.07 x 12 = 72.8, **not met** (signoff/pending), worst of 37 measured streams of `large_pages`: four domains with one domain hash, 4 KB pages over 16 blocks of 2 MB and a 1 GB page at the same addresses | CI rehearsal of COMMIT |
 | Cells (estimate) | about 50,000 | 85,771 after synthesis, 93,482 placed, 95,879 after the tree, 97,566 at global route, 97,819 after the ECO and Vt swap stages, at 12 slots, the allowed count nearest the estimate | r26 |
 | Removed cells in any netlist | 0 | 0 (synthesis, placed, tree, global route, ECO, Vt swap, final, hand-off) | r26, `make check-final` |
 | SLVT share | at most 25% | 0% after synthesis, 1.8% placed and after the tree, 2.1% from global route on (2,076 of 97,819 final) | r26 |
@@ -145,15 +145,14 @@ Open:
   of r26, and the netlist-to-RTL proof has not been run without the
   moved-register listing of the first-level probe queue, which the start
   filter made unneeded (the queue's constant lane is gone).
-- Start filter weaknesses, stated in the plan (section Paging-cache start
-  level) and not in the bench run `large_pages`: a domain whose 4 KB pages
-  span more 2 MB blocks than its block hash has values (4 first-level, 16
-  second-level) makes every one of its 2 MB pages climb a level, and two
-  domains with equal domain hashes that map 4 KB and large pages at the
-  same addresses make every large-page probe climb (5.61 cycles, 67.3
-  against 64, in a scratch bench run where the bench's control domains
-  shared hashes in pairs). The large-page figure 5.33 x 12 = 63.96 is
-  within 64 by 0.04.
+- The large-page target is missed: 6.07 x 12 = 72.8 against 64 in
+  `large_pages` (row in signoff/pending). 4 KB pages of a domain in 16 or
+  more 2 MB blocks, or of another domain with the same domain hash, set
+  every bit of that hash's start-filter row, so large-page probes start at
+  level 2 and climb (plan, section Paging-cache start level). Cases 1 and
+  2 of the run use one placement each; the one-domain case has six drawn
+  placements, with the IOVA equal to the guest address, and a fixed
+  16-cycle memory.
 - Bench weaknesses found while writing the start filter tests: the warm
   walks' set count (`count_fill`) keys each read by the first entry of its
   32-byte beat, so it can merge or miss entries in the other lanes; the
