@@ -61,3 +61,6 @@ r26,8bca9c9,signoff (whole),0.0143,0,0.0094,,0,11927,97819,"whole make signoff a
 r27,8f253a5,placed,-0.1227,-23.867,,,,,93813,"start filter RTL from an empty build folder; 85,747 cells after synthesis; floorplan check 25 of 25 at 53.54%; 599 failing endpoints at SS with ideal clocks, worst AW valid through the write take into slot write_request; start filter read path -71.5 ps at the first-level macro address"
 r27,8f253a5,cts,-0.2207,-1.584,0.0098,,,,96141,"after setup repair -34.9 ps on 6 endpoints; hold repair put an HB4xp67 on axi_rid[3], -220.7 ps into the read buffer ID bits; port leaves 363.2 ps mean; SLVT 2.4%"
 r27,8f253a5,groute,-0.1976,-1.364,0.0109,4,,,98151,"routes 2-4 read -162.9, -173.0, -197.6 ps after repairs (r26: -41.1, -26.6, +5.7); worst eight endpoints are the read buffer ID bits behind a hold buffer on axi_rid[3] ahead of its fanout; SLVT 3.2%; detailed route not started"
+r28,7b41857,placed,0,0,,,,,93802,"RTL of 8f253a5 with the read ID tables and record registers held in an 8 x 48 um box on the east strip during global placement; scan, place and later stages rerun in r27's build folder; no failing endpoint at SS with ideal clocks; SLVT 2.4%"
+r28,7b41857,cts,-0.0007,-0.0007,0.0092,,,,96236,"port leaves 366.9 ps mean; axi_rid[3] meets hold without a hold buffer; SLVT 2.4%"
+r28,7b41857,groute,-0.0266,-0.066,0.0057,23,,,98384,"routes 2-4 read -28.2, -28.0, -26.6 ps; worst unnamed flop through a synthesized BUFx2 tree into the entry fill's held flag; overflow at the second-level upper macro's north-west corner and beside the PASID entry macro; 2 pins at 551 ps slew; SLVT 3.9%"

@@ -21,9 +21,10 @@ their probes from a start filter (commit b81b9aa, widths at 8f253a5) that
 replaced the start table of commit 6aff3e6, because that table let a data
 walk read second-level entries again that a walk of a first-level table
 address had cached, against the read rule of the Interface specification
-(section Caches). Its layout, run r27, was started from an empty build
-folder and stopped after the global route at -197.6 ps of setup
-(runs/r27_start_filter.rst), and no sign-off run has been made on it. The last signed-off layout is r26, of the RTL of 6aff3e6: the whole
+(section Caches). Its layout is run r28 (runs/r28_read_id_box.rst),
+which holds the AXI master's read ID tables beside the read buffer during
+placement. It reached the global route at -26.6 ps of setup, and no
+sign-off run has been made on it. The last signed-off layout is r26, of the RTL of 6aff3e6: the whole
 `make signoff SIGNOFF_FLAGS=--record` on its final layout at commit 8bca9c9
 ended with `SIGNOFF PASS` (28 checks passed, the rest not applicable), and
 the own checks of `make check-final` passed.
@@ -41,11 +42,11 @@ SRAM power, so they are estimates where a path or a rail meets a macro.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Testbench, twelve runs on the RTL | all pass | 12 of 12 runs (sign-off `bench` 16 of 16 items); `pasid_granularity` and `page_write_errors` fail on the RTL before fcee0f5, and `leaf_reads` on the RTL before b81b9aa | `make test` in the CI rehearsal of 8f253a5 |
+| Testbench, twelve runs on the RTL | all pass | 12 of 12 runs (sign-off `bench` 16 of 16 items); `pasid_granularity` and `page_write_errors` fail on the RTL before fcee0f5, and `leaf_reads` on the RTL before b81b9aa | `make test` in the CI rehearsal of 2000456 |
 | Testbench on the synthesized and final netlists | all pass | `gatesim` 24 of 24 | whole sign-off |
-| Mutants caught, all and control | 85% and 70% | 30 of 30 and 16 of 20 (80%); control survivors 91, 97, 101 and 110 (see Open) | CI rehearsal of 8f253a5 |
-| Coverage of lines and branches | 90% | 99.3% of lines and 98.1% of branches | CI rehearsal of 8f253a5 |
-| Translation interval times walk slots, 4 KB and large pages | at most 64 each | 4 KB pages 5.24 x 12 = 62.9, met; large pages 6.07 x 12 = 72.8, **not met** (signoff/pending), worst of 37 measured streams of `large_pages`: four domains with one domain hash, 4 KB pages over 16 blocks of 2 MB and a 1 GB page at the same addresses | CI rehearsal of COMMIT |
+| Mutants caught, all and control | 85% and 70% | 30 of 30 and 16 of 20 (80%); control survivors 91, 97, 101 and 110 (see Open) | CI rehearsal of 2000456 |
+| Coverage of lines and branches | 90% | 99.3% of lines and 98.1% of branches | CI rehearsal of 2000456 |
+| Translation interval times walk slots, 4 KB and large pages | at most 64 each | 4 KB pages 5.24 x 12 = 62.9, met; large pages 6.07 x 12 = 72.8, **not met** (signoff/pending), worst of 37 measured streams of `large_pages`: four domains with one domain hash, 4 KB pages over 16 blocks of 2 MB and a 1 GB page at the same addresses | CI rehearsal of 2000456 |
 | Cells (estimate) | about 50,000 | 85,771 after synthesis, 93,482 placed, 95,879 after the tree, 97,566 at global route, 97,819 after the ECO and Vt swap stages, at 12 slots, the allowed count nearest the estimate | r26 |
 | Removed cells in any netlist | 0 | 0 (synthesis, placed, tree, global route, ECO, Vt swap, final, hand-off) | r26, `make check-final` |
 | SLVT share | at most 25% | 0% after synthesis, 1.8% placed and after the tree, 2.1% from global route on (2,076 of 97,819 final) | r26 |
@@ -135,16 +136,17 @@ Closed so far:
 
 Open:
 
-- Layout r27 of the start filter RTL stopped after the global route
-  (placed -122.7 ps on 599 endpoints; -197.6 ps after the global route,
-  where a hold buffer on `axi_rid[3]` ahead of its fanout delays the read
-  buffer's decoded ID; runs/r27_start_filter.rst). That hold buffer is the
-  next cause to mend before the detailed route. The detailed route, useful skew, ECO, Vt swap, final, GDS,
-  the whole `make signoff SIGNOFF_FLAGS=--record` and `make check-final`
-  are still to run. Until then the layout rows of the targets table are
-  of r26, and the netlist-to-RTL proof has not been run without the
+- Layout r28 of the start filter RTL (runs/r28_read_id_box.rst): placed
+  with no failing endpoint, -0.7 ps after the tree, -26.6 ps and 23
+  routing cells of overflow at global route; its detailed route was
+  started. Useful skew, ECO, Vt swap, final, GDS, the whole
+  `make signoff SIGNOFF_FLAGS=--record` and `make check-final` are still
+  to run. Until then the layout rows of the targets table are of r26,
+  and the netlist-to-RTL proof has not been run without the
   moved-register listing of the first-level probe queue, which the start
-  filter made unneeded (the queue's constant lane is gone).
+  filter made unneeded (the queue's constant lane is gone). Run r27 of
+  the same RTL stopped at global route (-197.6 ps, runs/r27_start_filter.rst),
+  because the read ID tables had been placed at the far end of the strip.
 - The large-page target is missed: 6.07 x 12 = 72.8 against 64 in
   `large_pages` (row in signoff/pending). 4 KB pages of a domain in 16 or
   more 2 MB blocks, or of another domain with the same domain hash, set
