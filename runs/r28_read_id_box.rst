@@ -91,3 +91,15 @@ slot 10 and 11 nets) and at the west edge beside the PASID entry macro
 The detailed route was started from this database at 12 threads with 23
 routing cells of overflow and -26.6 ps, since r26 went from +5.7 ps and 2 cells at global route to
 +9.8 ps and no violation after its detailed route.
+
+Detailed route
+--------------
+
+``make route`` at 12 threads reached no violation after iteration 7, in
+2 h 13 min at a peak of 35.9 GB, with 1,188,919 um of wire::
+
+   violations by iteration   56,390  13,659  12,350  710  54  24  24  0
+   route: 0 violations
+
+Timing on the routed wires has not been read yet. It comes from the skew
+stage's extraction, which has not run.

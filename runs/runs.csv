@@ -64,3 +64,4 @@ r27,8f253a5,groute,-0.1976,-1.364,0.0109,4,,,98151,"routes 2-4 read -162.9, -173
 r28,7b41857,placed,0,0,,,,,93802,"RTL of 8f253a5 with the read ID tables and record registers held in an 8 x 48 um box on the east strip during global placement; scan, place and later stages rerun in r27's build folder; no failing endpoint at SS with ideal clocks; SLVT 2.4%"
 r28,7b41857,cts,-0.0007,-0.0007,0.0092,,,,96236,"port leaves 366.9 ps mean; axi_rid[3] meets hold without a hold buffer; SLVT 2.4%"
 r28,7b41857,groute,-0.0266,-0.066,0.0057,23,,,98384,"routes 2-4 read -28.2, -28.0, -26.6 ps; worst unnamed flop through a synthesized BUFx2 tree into the entry fill's held flag; overflow at the second-level upper macro's north-west corner and beside the PASID entry macro; 2 pins at 551 ps slew; SLVT 3.9%"
+r28,7b41857,route,,,,,0,,,"make route at 12 threads: 56,390, 13,659, 12,350, 710, 54, 24, 24, 0 violations over iterations 0-7; 2 h 13 min, peak 35.9 GB; 1,188,919 um of wire; timing on routed wires not yet read"

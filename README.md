@@ -23,8 +23,8 @@ walk read second-level entries again that a walk of a first-level table
 address had cached, against the read rule of the Interface specification
 (section Caches). Its layout is run r28 (runs/r28_read_id_box.rst),
 which holds the AXI master's read ID tables beside the read buffer during
-placement. It reached the global route at -26.6 ps of setup, and no
-sign-off run has been made on it. The last signed-off layout is r26, of the RTL of 6aff3e6: the whole
+placement. It has been routed with no violation, at -26.6 ps of setup
+at global route, and no ECO stage or sign-off run has been made on it. The last signed-off layout is r26, of the RTL of 6aff3e6: the whole
 `make signoff SIGNOFF_FLAGS=--record` on its final layout at commit 8bca9c9
 ended with `SIGNOFF PASS` (28 checks passed, the rest not applicable), and
 the own checks of `make check-final` passed.
@@ -138,8 +138,9 @@ Open:
 
 - Layout r28 of the start filter RTL (runs/r28_read_id_box.rst): placed
   with no failing endpoint, -0.7 ps after the tree, -26.6 ps and 23
-  routing cells of overflow at global route; its detailed route was
-  started. Useful skew, ECO, Vt swap, final, GDS, the whole
+  routing cells of overflow at global route; detailed route with no
+  violation after iteration 7 (2 h 13 min at 12 threads). Timing on the
+  routed wires, useful skew, ECO, Vt swap, final, GDS, the whole
   `make signoff SIGNOFF_FLAGS=--record` and `make check-final` are still
   to run. Until then the layout rows of the targets table are of r26,
   and the netlist-to-RTL proof has not been run without the
