@@ -47,12 +47,12 @@ Pins
 ----
 
 Every signal pin sits on the die edge of its interface. The positions below
-are those of run r26, measured from the south edge for the west and east
+are those of run r28, measured from the south edge for the west and east
 pins and from the west edge for the north pins. The flow places the pins of
 each interface together, so the span can move between layouts, but the
 edge and the layers cannot.
 
-.. list-table:: Pins of run r26
+.. list-table:: Pins of run r28
    :header-rows: 1
 
    * - Ports
@@ -63,7 +63,7 @@ edge and the layers cannot.
    * - ``rc_prq_*``
      - 105
      - west
-     - M4 (43), M6 (62)
+     - M4 (48), M6 (57)
      - 105.4 to 189.4
    * - ``rc_req_*``
      - 115
@@ -74,45 +74,45 @@ edge and the layers cannot.
      - 81
      - west
      - M4 (37), M6 (44)
-     - 201.5 to 209.5
+     - 201.5 to 207.1
    * - ``rc_inv_*``
      - 131
      - west
-     - M4 (73), M6 (58)
-     - 262.6 to 293.2
+     - M4 (62), M6 (69)
+     - 262.6 to 290.5
    * - ``axi_w*``
      - 290
      - east
-     - M4 (211), M6 (79)
-     - 115.5 to 189.1
+     - M4 (268), M6 (22)
+     - 115.5 to 191.4
    * - ``axi_r*``
      - 265
      - east
-     - M4 (170), M6 (95)
-     - 131.9 to 275.4
+     - M4 (159), M6 (106)
+     - 115.6 to 275.4
    * - ``axi_ar*``, ``axi_aw*``, ``axi_b*``
      - 129
      - east
-     - M4 (97), M6 (32)
-     - 192.3 to 275.0
+     - M4 (91), M6 (38)
+     - 137.5 to 246.5
    * - ``apb_*``, ``irq``
      - 82
      - north
      - M5 (82)
-     - 43.8 to 96.9
+     - 41.9 to 96.9
    * - ``clk``, ``pclk``, ``rst_n``, ``presetn``
      - 4
      - north
      - M5 (4)
-     - 43.7 to 95.4
+     - 43.4 to 96.0
    * - ``scan_*``
      - 17
      - north
-     - M5 (14), M7 (3)
-     - 28.5 to 96.1
+     - M5 (12), M7 (5)
+     - 26.8 to 95.9
 
 That is 432 pins on the west edge, 684 on the east edge and 103 on the north
-edge, 1,219 in all, plus VDD and VSS. On the north edge three scan pins
+edge, 1,219 in all, plus VDD and VSS. On the north edge five scan pins
 use M7, which the Translation unit plan (section Floorplan) allows there.
 
 Budgets
