@@ -190,11 +190,11 @@ Clocks and resets
      - 10 ns
 
 The clock pins of the timing views carry the insertion delay as
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. In the views of run r26 they span these
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. In the views of run r28 they span these
 ranges, from the earliest register to the latest. The SRAMs have only
 typical views, so their own clock arrivals at SS and FF are estimates.
 
-.. list-table:: Insertion delay in the views of run r26 (ps)
+.. list-table:: Insertion delay in the views of run r28 (ps)
    :header-rows: 1
 
    * - Clock
@@ -202,16 +202,16 @@ typical views, so their own clock arrivals at SS and FF are estimates.
      - TT
      - FF
    * - ``clk``
-     - 269 to 379
-     - 215 to 303
-     - 181 to 258
+     - 283 to 393
+     - 227 to 310
+     - 194 to 267
    * - ``pclk``
-     - 56 to 70
-     - 42 to 54
-     - 35 to 45
+     - 56 to 68
+     - 42 to 52
+     - 35 to 43
 
-The skew stage added no buffer on this layout, so every ``clk`` leaf is
-built by the clock tree stage.
+The skew stage added one buffer on this layout, on a leaf of ten
+registers, and every other ``clk`` leaf is built by the clock tree stage.
 
 The block is timed with 35 ps of setup and 8 ps of hold uncertainty. The
 views carry none, so the SoC adds its own.
@@ -340,8 +340,8 @@ Views
 ``make views`` builds every view into ``build/iommu/views`` from the final
 database, its GDS and the committed constraints. ``make check-views`` then
 compares them with the final database (see Checks of the views). On the
-final database of run r26 the views and the check took 14 minutes at 4
-threads, beside a sign-off run. Each timing model session took about 2
+final database of run r28 the views, the check and the clock report on
+the final database took 14 minutes at 4 threads, beside a sign-off run. Each timing model session took about 2
 minutes, of which ``write_timing_model`` itself took under 30 seconds. The
 rest goes to reading the database and the SPEF.
 
@@ -434,15 +434,15 @@ Checks of the views
   with the same definitions (no derate, no uncertainty, input delay 0, no
   outside load). Each must agree within 1%, or 0.5 ps where that is more.
 
-On the views of run r26 every item passed (42 items), and every arc
+On the views of run r28 every item passed (42 items), and every arc
 agreed with OpenSTA to 0.01 ps. On the views of run r19 the check failed, as it
 must, on a copy of the views without the ``rc_req_valid`` pin and on one
 whose TT setup arc of ``rc_req_valid`` was made 5% larger. ``tests/cases/bad_inputs/run.sh`` makes
 both faults (case ``views``).
 
 ``make views`` also runs the library check on the hand-off netlist. On the
-netlist of run r26 it found 97,811 cells, none outside the reduced library,
-and 2,076 SLVT cells (2.1%).
+netlist of run r28 it found 98,613 cells, none outside the reduced library,
+and 3,902 SLVT cells (4.0%).
 
 Reduced library
 ---------------

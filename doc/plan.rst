@@ -823,9 +823,10 @@ shorter trunk and four levels reached 319 to 374 ps (mean 351 ps) on the
 same placement, and 336 to 395 ps (mean 366 ps) on the placement of the
 changed RTL (run r24: 39.1 ps worst register skew, 102.0 ps with OCV and
 CRPR, port registers within 27.4 ps of the mean, 85.6 ps worst tree pin
-slew at SS). On the final database of r26 with its extracted parasitics the
-tree reaches 314 to 382 ps (mean 349 ps), with 54.0 ps worst register skew,
-port registers within 34.6 ps of the mean and 88.9 ps worst tree pin slew.
+slew at SS). On the final database of r28 with its extracted parasitics the
+tree reaches 327 to 392 ps (mean 360 ps), with 43.9 ps worst register skew,
+port registers within 32.6 ps of the mean and 94.8 ps worst tree pin slew
+(7 of 14,144 pins over 90 ps, against 85.6 ps and none after the tree).
 
 The constraints are read again once the tree is built, so that the port
 budgets count from the mean clock arrival at the registers. Setup is then
@@ -936,9 +937,9 @@ it only when the setup TNS improves and hold stays at 1 ps or better, and
 then swaps every cell of the worst path to each endpoint under a 10 ps
 margin, undoing any swap that breaks hold at SS or FF. On r23 it took setup
 from -65.8 ps to -22.3 ps and TNS from 7.24 ns to 0.09 ns, with hold +1.2
-ps and SLVT at 8.7% (runs/r23_vt_swap.rst). On r26 it took setup from
--19.3 ps to +14.3 ps with 7 cells, and sign-off read the same +14.3 ps
-(runs/r26_rebuild.rst). What it cannot reach needs a larger driver or a
+ps and SLVT at 8.7% (runs/r23_vt_swap.rst). On r28 the ECO stage's route
+already met setup (+17.7 ps), so the stage swapped no cell
+(runs/r28_read_id_box.rst). What it cannot reach needs a larger driver or a
 buffer, that is, a routing change.
 
 A route of the whole block moves single nets by tens of picoseconds. On

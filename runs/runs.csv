@@ -65,3 +65,6 @@ r28,7b41857,placed,0,0,,,,,93802,"RTL of 8f253a5 with the read ID tables and rec
 r28,7b41857,cts,-0.0007,-0.0007,0.0092,,,,96236,"port leaves 366.9 ps mean; axi_rid[3] meets hold without a hold buffer; SLVT 2.4%"
 r28,7b41857,groute,-0.0266,-0.066,0.0057,23,,,98384,"routes 2-4 read -28.2, -28.0, -26.6 ps; worst unnamed flop through a synthesized BUFx2 tree into the entry fill's held flag; overflow at the second-level upper macro's north-west corner and beside the PASID entry macro; 2 pins at 551 ps slew; SLVT 3.9%"
 r28,7b41857,route,,,,,0,,,"make route at 12 threads: 56,390, 13,659, 12,350, 710, 54, 24, 24, 0 violations over iterations 0-7; 2 h 13 min, peak 35.9 GB; 1,188,919 um of wire; timing on routed wires not yet read"
+r28,db102cb,skew,-0.0026,-0.004,,,,,,"route's own extraction at SS; one skew buffer on clknet_clkleaf_93 (10 registers, 12.6 ps asked)"
+r28,db102cb,eco,0,0,0.0103,,0,,98613,"repair: 96 slew pins (147 buffers on 89 nets), 3 setup endpoints, 79 hold buffers; ECO route of the whole block from guides 0 violations after iteration 8 (57,449 at iteration 0), 1 h 55 min at 12 threads, peak 36.3 GB; figures on its own extraction"
+r28,db102cb,swap,0.0177,0,0.0103,,,,98613,"setup +17.7 ps before the stage, no cell swapped; SLVT 3,902 (4.0%)"
