@@ -205,7 +205,9 @@ checked against the plan, and the plan was fixed where it held.
        82% in r20. Global route of r22: 5 tracks of overflow at the
        platform's reserve. Detailed route of r23 with no violation (route
        stage after ten iterations, second ECO run after nine), and
-       sign-off's routing, DRC and LVS pass on it
+       sign-off's routing, DRC and LVS pass on it. On r28 the worst cut
+       reads 55.1% after repair, over half (signoff/pending), and both
+       routes still end with no violation
    * - DR-13
      - A compact slot table with one shared engine needs five engine events
        for a common nested translation, so the interval is at least 5

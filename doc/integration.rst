@@ -20,8 +20,9 @@ The SoC connects it as follows:
 - VDD and VSS on the M8 and M9 mesh over the whole block.
 
 The views and the figures in these notes come from the final layout of run
-r26, which passed the whole sign-off run (``SIGNOFF PASS``) and the
-project's own checks.
+r28. Its whole sign-off run ended with ``SIGNOFF OPEN``, every check
+passing but the goal on large-page throughput, and the project's own
+checks passed.
 
 Outline
 -------
@@ -288,7 +289,7 @@ origin on the 21.6 um pitch of the SoC mesh in both directions. The
 abstract leaves M8 and M9 unblocked so that the SoC mesh can overlap the
 pins, and the SoC must put nothing else on those layers over the block.
 
-Sign-off judged the static drop of run r26 at SS with the supply ideal on
+Sign-off judged the static drop of run r28 at SS with the supply ideal on
 the five M9 pin shapes of each net: 2.26% (14.2 mV) on VDD and 2.10%
 (13.2 mV) on VSS, both worst at the PASID tag macro, against the limit of
 2.5%, on the workload of the testbench. These figures are estimates,
@@ -304,23 +305,23 @@ at 1 and both clocks run at 10 ns from the tester. ``scan_en`` is also the
 test enable of every clock gate, so each gate is open while the chains
 shift. Every flop is a scan flop (``SDFH``), whose only output is QN. Each
 stage therefore inverts, and a bit leaves a chain inverted when the chain
-has an odd number of flops (chains 3 to 6 in r26).
+has an odd number of flops (chains 0 to 4 in r28).
 
-.. list-table:: Scan chains of run r26
+.. list-table:: Scan chains of run r28
    :header-rows: 1
 
    * - Chain
      - Ports
      - Clock
      - Flops
-   * - 0 to 2
-     - ``scan_in[0:2]``, ``scan_out[0:2]``
+   * - 0 to 4
+     - ``scan_in[0:4]``, ``scan_out[0:4]``
      - ``clk``
-     - 1,662 each
-   * - 3 to 6
-     - ``scan_in[3:6]``, ``scan_out[3:6]``
+     - 1,707 each
+   * - 5 and 6
+     - ``scan_in[5:6]``, ``scan_out[5:6]``
      - ``clk``
-     - 1,661 each
+     - 1,706 each
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``pclk``
@@ -329,7 +330,7 @@ has an odd number of flops (chains 3 to 6 in r26).
 No chain mixes clocks or ends on a synchronizer's first stage. The chains
 are stitched by location after the power grid, so their lengths and end
 flops can change with each layout. The shift simulation of the project's
-own checks passed through all eight chains of the final layout of r26. In
+own checks passed through all eight chains of the final layout of r28. In
 the functional mode sign-off holds ``scan_en`` at 0, and the functional
 ports keep their budgets in the scan mode, since they stay connected while
 the chains shift.

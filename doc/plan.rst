@@ -938,8 +938,8 @@ then swaps every cell of the worst path to each endpoint under a 10 ps
 margin, undoing any swap that breaks hold at SS or FF. On r23 it took setup
 from -65.8 ps to -22.3 ps and TNS from 7.24 ns to 0.09 ns, with hold +1.2
 ps and SLVT at 8.7% (runs/r23_vt_swap.rst). On r28 the ECO stage's route
-already met setup (+17.7 ps), so the stage swapped no cell
-(runs/r28_read_id_box.rst). What it cannot reach needs a larger driver or a
+already met setup (+17.7 ps), so the stage swapped no cell, and sign-off
+read the same +17.7 ps (runs/r28_read_id_box.rst). What it cannot reach needs a larger driver or a
 buffer, that is, a routing change.
 
 A route of the whole block moves single nets by tens of picoseconds. On

@@ -189,3 +189,67 @@ nets: unnamed synthesized nets (+112), repair buffer nets (+51),
 ``rc_req_sid`` and ``rc_req_pasid`` (+26) grew most. The detailed route
 and the ECO route both ended with no violation. The miss is listed in
 signoff/pending, with the 23 routing cells of overflow at global route.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran once on the final layout, at
+257ca1d and 8 threads, in the same build folder, beside the views and a
+CI rehearsal. It took 2 h 11 min including ``make check-final``:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1288 s
+   PASS  ir           2 of 2 items passed, 1949 s
+   PASS  gatesim      24 of 24 items passed, 2000 s
+   PASS  drc          3 of 3 items passed, 2255 s
+   PASS  mutants      2 of 2 items passed, 2722 s
+   PASS  routing      5 of 5 items passed, 3734 s
+   PASS  rtl          7 of 7 items passed, 7184 s
+           note: not a full proof: 27 of 39155 compare points rest on 20000 random cycles (...)
+   OPEN  goals        5 of 6 items passed, 0 s
+           fail large_page_cycles_per_translation: 72.84 (at most 64) [open: ...]
+   SIGNOFF OPEN iommu (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The netlist-to-RTL check passed with no register listing, so the
+first-level probe queue, whose constant lane the start filter removed, now
+pairs by name.
+
+.. list-table:: Sign-off figures
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - Setup, functional mode
+     - +17.7 ps at SS, +183.0 ps at TT, +253.9 ps at FF
+   * - Hold, both modes
+     - +26.0 ps at SS, +18.5 ps at TT, +10.9 ps at FF
+   * - Slew and capacitance
+     - no pin over; worst slew 289.3 ps at SS (limit 320 ps), worst
+       capacitance 15.5 fF (limit 23.0 fF)
+   * - Clock slew at registers, TT
+     - 59.9 ps at ``u_axi_master.b_id[3]`` (limit 60 ps)
+   * - Port register skew
+     - 32.6 ps at SS, 24.6 ps at TT, 22.3 ps at FF (limit 58.8 ps)
+   * - Static IR drop
+     - VDD 2.26% (14.2 mV), VSS 2.10% (13.2 mV)
+   * - DRC, LVS, routing
+     - 3 of 3, 7 of 7, 0 violations, 0 opens, 0 shorts
+   * - Mutants
+     - 30 of 30 and 16 of 20; the draw set control mutant 97 aside by
+       rule, and the survivors are 91, 101, 110 and 111
+   * - Power on the workload
+     - 56.4 mW
+
+``make check-final`` passed: the library check on seven netlists, the
+four-state check on the synthesized and final netlists, the shift
+simulation through all eight chains (360 s, 97 bits compared a chain, no
+mismatch) and the floorplan check on the final database (25 of 25).
+
+What was not done
+-----------------
+
+No single clean rebuild of r28 was made; its stages ran from their hashes
+over three sessions. The cut report and the global route overflow miss
+the plan's acceptance figures (signoff/pending), and no further run was
+made to mend them. The clock slew at TT is 0.1 ps inside sign-off's limit.

@@ -68,3 +68,5 @@ r28,7b41857,route,,,,,0,,,"make route at 12 threads: 56,390, 13,659, 12,350, 710
 r28,db102cb,skew,-0.0026,-0.004,,,,,,"route's own extraction at SS; one skew buffer on clknet_clkleaf_93 (10 registers, 12.6 ps asked)"
 r28,db102cb,eco,0,0,0.0103,,0,,98613,"repair: 96 slew pins (147 buffers on 89 nets), 3 setup endpoints, 79 hold buffers; ECO route of the whole block from guides 0 violations after iteration 8 (57,449 at iteration 0), 1 h 55 min at 12 threads, peak 36.3 GB; figures on its own extraction"
 r28,db102cb,swap,0.0177,0,0.0103,,,,98613,"setup +17.7 ps before the stage, no cell swapped; SLVT 3,902 (4.0%)"
+r28,db102cb,final,0.0177,0,0.0103,,,,98613,"441,111 filler cells; views 42 of 42; final clock tree 327.2 to 391.8 ps, 43.9 ps skew, 94.8 ps worst tree pin slew (7 of 14,144 over 90 ps)"
+r28,257ca1d,signoff (whole),0.0177,0,0.0109,,0,12264,98613,"whole make signoff at 8 threads: SIGNOFF OPEN, 27 passed, goals open on the large-page target only; setup +17.7 ps SS, hold +10.9 ps FF, clock slew 59.9 ps TT, IR 2.26% VDD and 2.10% VSS, DRC LVS routing pass, rtl 7 of 7 with no register listing (27 points on random cycles); check-final PASS; 2 h 11 min"

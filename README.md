@@ -8,67 +8,66 @@ first- and second-level walks in twelve walk slots with two paging-structure
 caches, drains the invalidation queue and writes page requests to memory over
 one AXI4 master. Registers are APB3. Eight SRAM macros hold the caches.
 
-<img src="runs/r26_routed.png" alt="routed layout" height="400">
+<img src="runs/r28_routed.png" alt="routed layout" height="400">
 
-The picture is the final layout of run r26 with fill, drawn from its GDS.
+The picture is the final layout of run r28 with fill, drawn from its GDS.
 Cache macros sit on the west edge, the paging-cache pairs at the north-east
 and south-east corners, and the walk slots down the middle, where most of
 the wiring runs. Pictures of earlier runs are in runs/ under their run
 names.
 
-The RTL at this commit is **not signed off**. Its paging caches start
+The design at this commit is **not signed off**. Its paging caches start
 their probes from a start filter (commit b81b9aa, widths at 8f253a5) that
 replaced the start table of commit 6aff3e6, because that table let a data
 walk read second-level entries again that a walk of a first-level table
 address had cached, against the read rule of the Interface specification
-(section Caches). Its layout is run r28 (runs/r28_read_id_box.rst),
-which holds the AXI master's read ID tables beside the read buffer during
-placement. It has been routed with no violation, at -26.6 ps of setup
-at global route, and no ECO stage or sign-off run has been made on it. The last signed-off layout is r26, of the RTL of 6aff3e6: the whole
-`make signoff SIGNOFF_FLAGS=--record` on its final layout at commit 8bca9c9
-ended with `SIGNOFF PASS` (28 checks passed, the rest not applicable), and
-the own checks of `make check-final` passed.
+(section Caches). Its layout is run r28 (runs/r28_read_id_box.rst). The
+whole `make signoff SIGNOFF_FLAGS=--record` on its final layout at commit
+257ca1d ended with `SIGNOFF OPEN`: 27 checks passed, and only the goals
+check failed, on the large-page target listed in signoff/pending. The own
+checks of `make check-final` passed. Two of the plan's own acceptance
+figures were missed before the detailed route (the cut report and global
+route overflow, both in signoff/pending), and the detailed route still
+ended with no violation.
 
 ## Targets and results
 
-The testbench rows are those of `make test` on the RTL of this commit.
-Every other figure is of run r26 (runs/r26_rebuild.rst), the layout of the
-RTL of commit 6aff3e6, and of the whole `make signoff
-SIGNOFF_FLAGS=--record` on its final layout at commit 8bca9c9
-(runs/signoff.csv), unless a row names another run, so those rows are not
-yet figures of this RTL. Slack and IR
-figures rest on the typical-only SRAM views and the specification's fixed
-SRAM power, so they are estimates where a path or a rail meets a macro.
+The testbench rows are those of `make test` in the CI rehearsal of
+257ca1d. Every other figure is of run r28 and of the whole `make signoff
+SIGNOFF_FLAGS=--record` on its final layout at 257ca1d (runs/signoff.csv),
+unless a row names another run. Slack and IR figures rest on the
+typical-only SRAM views and the specification's fixed SRAM power, so they
+are estimates where a path or a rail meets a macro.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Testbench, twelve runs on the RTL | all pass | 12 of 12 runs (sign-off `bench` 16 of 16 items); `pasid_granularity` and `page_write_errors` fail on the RTL before fcee0f5, and `leaf_reads` on the RTL before b81b9aa | `make test` in the CI rehearsal of 2000456 |
+| Testbench, twelve runs on the RTL | all pass | 12 of 12 runs (sign-off `bench` 16 of 16 items); `pasid_granularity` and `page_write_errors` fail on the RTL before fcee0f5, and `leaf_reads` on the RTL before b81b9aa | `make test` in the CI rehearsal of 257ca1d |
 | Testbench on the synthesized and final netlists | all pass | `gatesim` 24 of 24 | whole sign-off |
-| Mutants caught, all and control | 85% and 70% | 30 of 30 and 16 of 20 (80%); control survivors 91, 97, 101 and 110 (see Open) | CI rehearsal of 2000456 |
-| Coverage of lines and branches | 90% | 99.3% of lines and 98.1% of branches | CI rehearsal of 2000456 |
-| Translation interval times walk slots, 4 KB and large pages | at most 64 each | 4 KB pages 5.24 x 12 = 62.9, met; large pages 6.07 x 12 = 72.8, **not met** (signoff/pending), worst of 37 measured streams of `large_pages`: four domains with one domain hash, 4 KB pages over 16 blocks of 2 MB and a 1 GB page at the same addresses | CI rehearsal of 2000456 |
-| Cells (estimate) | about 50,000 | 85,771 after synthesis, 93,482 placed, 95,879 after the tree, 97,566 at global route, 97,819 after the ECO and Vt swap stages, at 12 slots, the allowed count nearest the estimate | r26 |
-| Removed cells in any netlist | 0 | 0 (synthesis, placed, tree, global route, ECO, Vt swap, final, hand-off) | r26, `make check-final` |
-| SLVT share | at most 25% | 0% after synthesis, 1.8% placed and after the tree, 2.1% from global route on (2,076 of 97,819 final) | r26 |
-| Utilization at start | 53% | 53.12% of the frozen 95.58 x 382.32 um core, 4:1 | floorplan check, r26 |
-| Frozen outline and the other locked goals | die 38,200 to 38,225 um2, height over width 3.99 to 4.01 | 38,212 um2 and 4.00; `goals` 6 of 6 | whole sign-off |
-| Nets across the slot region, every 20 um | at most half the free vertical tracks | 48.7% at the worst cut on the placed database | `make check-cuts`, r26 |
-| Placed setup WNS at SS, func, ideal clocks | -59 ps or better | -44.7 ps on one endpoint | r26 |
-| Setup and hold after the tree, placement parasitics | -59 ps or better, 0 | setup -3.9 ps (TNS 0.004 ns), hold +9.2 ps | r26 |
-| Clock tree at SS | about 350 ps insertion, 60 ps skew, 90 ps slew | after the tree: 335.7 to 390.2 ps (mean 365.6), 40.4 ps register skew, 85.6 ps tree pin slew; final layout with its extracted parasitics: 314.4 to 381.9 ps (mean 349.1), 54.0 ps worst register skew (115.0 ps with OCV and CRPR), port registers within 34.6 ps of the mean, 88.9 ps worst of 13,827 tree pins | r26, `make check-clock` and `make check-clock-final` |
-| Global route overflow | 0 at the platform's reserve | 3 tracks in 2 routing cells (M4, M5, M7); the detailed route cleared them | r26 |
-| Setup and hold at global route parasitics, after repair | 0, with an aim of +30 ps of setup before the detailed route | +5.7 ps, hold +2.1 ps (1.15 times the layer RC, fourth route) | r26 |
-| Detailed route | no violation | route stage: 0 after iteration 7 (2 h 13 min at 12 threads); ECO stage's route of the whole block from guides: 0 after iteration 8 (2 h 05 min) | r26 |
-| Setup and hold on extracted parasitics, SS, func | 0 | after the route: +9.8 ps, hold +0.3 ps, 13 slew pins; after the ECO repair and route: -19.3 ps on one endpoint, hold +9.4 ps, no slew pin; after the Vt swap stage: +14.3 ps, hold +9.4 ps | r26 stage reports |
-| Setup, all modes and corners | 0 | +14.3 ps at SS, +197.2 ps at TT, +258.4 ps at FF in the functional mode; scan mode +261.9 ps at SS | whole sign-off |
-| Hold, all modes and corners | 0 | +23.1 ps at SS, +16.8 ps at TT, +9.4 ps at FF in both modes; pulse width passes | whole sign-off |
-| Slew and capacitance | Liberty and SDC | no pin over the limit at any corner or mode; worst slew 280.6 ps at SS (limit 320 ps), 261.7 ps at TT and 260.6 ps at FF; worst capacitance 17.5 fF (limit 23.0 fF) | whole sign-off |
-| Clock slew at registers, TT | 60 ps | 57.2 ps worst of 11,766 register clock pins | whole sign-off |
-| Port register clock skew | 5% of the period (58.8 ps) | 34.6 ps at SS, 27.9 ps at TT, 24.1 ps at FF | whole sign-off |
-| Static IR drop | at most 2.5% per rail | VDD 2.26% (14.2 mV), VSS 2.10% (13.2 mV), both at the PASID tag macro; power 55.7 mW on the workload | whole sign-off |
-| DRC, LVS, routing | no error class beyond a stock block's | DRC 0 violations (deck on 80 of 400 windows; 49,049 markers in 16 rules that stock blocks break too), LVS 7 of 7 items, routing 0 violations and 0 opens | whole sign-off |
+| Mutants caught, all and control | 85% and 70% | 30 of 30 and 16 of 20 (80%) in both runs; control survivors 91, 97, 101 and 110 in the CI rehearsal, and 91, 101, 110 and 111 in the whole sign-off, whose draw set 97 aside (see Open) | CI rehearsal of 257ca1d, whole sign-off |
+| Coverage of lines and branches | 90% | 99.3% of lines and 98.1% of branches | CI rehearsal of 257ca1d |
+| Translation interval times walk slots, 4 KB and large pages | at most 64 each | 4 KB pages 5.24 x 12 = 62.9, met; large pages 6.07 x 12 = 72.8, **not met** (signoff/pending), worst of 37 measured streams of `large_pages`: four domains with one domain hash, 4 KB pages over 16 blocks of 2 MB and a 1 GB page at the same addresses | CI rehearsal of 257ca1d, whole sign-off |
+| Cells (estimate) | about 50,000 | 85,739 after synthesis, 93,802 placed, 96,236 after the tree, 98,384 at global route, 98,613 after the ECO and Vt swap stages, at 12 slots, the allowed count nearest the estimate | r28 library checks |
+| Removed cells in any netlist | 0 | 0 (synthesis, placed, tree, global route, ECO, Vt swap, final, hand-off) | r28, `make check-final` |
+| SLVT share | at most 25% | 0% after synthesis, 2.4% placed and after the tree, 3.9% at global route, 4.0% from the ECO stage on (3,902 of 98,613 final) | r28 |
+| Utilization at start | 53% | 53.54% of the frozen 95.58 x 382.32 um core, 4:1 | floorplan check, CI rehearsal of 257ca1d and final database of r28 |
+| Frozen outline and the other locked goals | die 38,200 to 38,225 um2, height over width 3.99 to 4.01 | 38,212 um2 and 4.00; `goals` 5 of 6, the sixth being the large-page target | whole sign-off |
+| Nets across the slot region, every 20 um | at most half the free vertical tracks | 55.1% at the cut at 160 um on the placed database, **not met** (signoff/pending); 52.8% at 140 um and 50.0% at 180 um | `make check-cuts`, r28 |
+| Placed setup WNS at SS, func, ideal clocks | -59 ps or better | no failing endpoint | r28 |
+| Setup and hold after the tree, placement parasitics | -59 ps or better, 0 | setup -0.7 ps, hold +9.2 ps | r28 |
+| Clock tree at SS | about 350 ps insertion, 60 ps skew, 90 ps slew | after the tree: 335.9 to 390.8 ps (mean 366.9), 41.3 ps register skew, 85.6 ps tree pin slew; final layout with its extracted parasitics: 327.2 to 391.8 ps (mean 359.8), 43.9 ps worst register skew (107.0 ps with OCV and CRPR), port registers within 32.6 ps of the mean, 94.8 ps worst of 14,144 tree pins (7 over 90 ps) | r28, `make check-clock` and `make check-clock-final` |
+| Global route overflow | 0 at the platform's reserve | 23 routing cells, **not met** (signoff/pending); the detailed route cleared them | r28 |
+| Setup and hold at global route parasitics, after repair | 0, with an aim of +30 ps of setup before the detailed route | -26.6 ps (TNS 0.07 ns), hold +5.7 ps | r28 |
+| Detailed route | no violation | route stage: 0 after iteration 7 (2 h 13 min at 12 threads); ECO stage's route of the whole block from guides: 0 after iteration 8 (1 h 55 min) | r28 |
+| Setup and hold on extracted parasitics, SS, func | 0 | after the route: -2.6 ps; after the ECO repair and route: setup met, hold +10.3 ps; Vt swap stage: +17.7 ps, no cell swapped | r28 stage reports |
+| Setup, all modes and corners | 0 | +17.7 ps at SS, +183.0 ps at TT, +253.9 ps at FF in the functional mode; scan mode +976.3 ps at SS | whole sign-off |
+| Hold, all modes and corners | 0 | +26.0 ps at SS, +18.5 ps at TT, +10.9 ps at FF in both modes; pulse width passes | whole sign-off |
+| Slew and capacitance | Liberty and SDC | no pin over the limit at any corner or mode; worst slew 289.3 ps at SS (limit 320 ps), 266.4 ps at TT and 264.7 ps at FF; worst capacitance 15.5 fF (limit 23.0 fF) | whole sign-off |
+| Clock slew at registers, TT | 60 ps | 59.9 ps worst of 12,083 register clock pins (`u_axi_master.b_id[3]`) | whole sign-off |
+| Port register clock skew | 5% of the period (58.8 ps) | 32.6 ps at SS, 24.6 ps at TT, 22.3 ps at FF | whole sign-off |
+| Static IR drop | at most 2.5% per rail | VDD 2.26% (14.2 mV), VSS 2.10% (13.2 mV), both at the PASID tag macro; power 56.4 mW on the workload | whole sign-off |
+| DRC, LVS, routing | no error class beyond a stock block's | DRC passes (3 of 3 items), LVS 7 of 7 items, routing 0 violations, 0 opens and 0 shorts | whole sign-off |
 | Equivalence, final to synthesized netlist | proved | passed | whole sign-off |
-| Final netlist against the RTL | proved | passed, 7 of 7 items; not a full proof: 27 of 38,204 compare points (completion-queue skid data, second-level cache `new_way` and slot completion fields) rest on 20,000 random cycles, and the first-level probe queue was listed as moved registers, a listing removed with the start filter (see Open) | whole sign-off |
+| Final netlist against the RTL | proved | passed, 7 of 7 items, with no register listing; not a full proof: 27 of 39,155 compare points (completion-queue skid data, second-level cache `new_way` and others) rest on 20,000 random cycles | whole sign-off |
 
 Every run is in runs/runs.csv, with a record for each run that decided
 something.
@@ -78,13 +77,13 @@ something.
 `make views` builds the hand-off views from the final database: GDS with
 fill, LEF abstract, Liberty at SS, TT and FF, the netlist with and without
 supply pins, SPEF and the SDC of each mode. The views are built, not
-committed. On r26 `make check-views` passed all 42 items.
+committed. On r28 `make check-views` passed all 42 items.
 doc/integration.rst describes the views and how the block connects.
 
 Release 1.0 (commit ff406a8) was the final layout of run r23, before the
 RTL changes below. It was not signed off: setup at SS missed by 22.3 ps on
 9 endpoints and 13 pins missed the slew limit (runs/r23_vt_swap.rst). No
-release has been made from r26.
+release has been made from r26 or r28.
 
 ## RTL freeze
 
@@ -125,29 +124,32 @@ Closed so far:
   the whole block again from guides, a Vt swap stage on the routed wires,
   fill and GDS.
 - Walk slot arbiters at mid-height of the slot column with registered
-  choices, so the slot chains meet timing after the route (run r26).
+  choices, so the slot chains meet timing after the route (runs r26 and
+  r28).
 - Own checks: floorplan and scan targets with the frozen outline, library,
   four-state reset simulation on RTL and netlists, scan shift through every
-  chain. On the final layout of r26 all pass (`make check-final`: library
+  chain. On the final layout of r28 all pass (`make check-final`: library
   on seven netlists, four-state on the synthesized and final netlists,
-  shift through all eight chains in 407 s, floorplan 25 of 25 on the final
+  shift through all eight chains in 360 s, floorplan 25 of 25 on the final
   database). Each has been seen to fail on a bad input
   (runs/own_checks_bad_inputs.rst).
 
 Open:
 
-- Layout r28 of the start filter RTL (runs/r28_read_id_box.rst): placed
-  with no failing endpoint, -0.7 ps after the tree, -26.6 ps and 23
-  routing cells of overflow at global route; detailed route with no
-  violation after iteration 7 (2 h 13 min at 12 threads). Timing on the
-  routed wires, useful skew, ECO, Vt swap, final, GDS, the whole
-  `make signoff SIGNOFF_FLAGS=--record` and `make check-final` are still
-  to run. Until then the layout rows of the targets table are of r26,
-  and the netlist-to-RTL proof has not been run without the
-  moved-register listing of the first-level probe queue, which the start
-  filter made unneeded (the queue's constant lane is gone). Run r27 of
-  the same RTL stopped at global route (-197.6 ps, runs/r27_start_filter.rst),
-  because the read ID tables had been placed at the far end of the strip.
+- Layout r28 (runs/r28_read_id_box.rst) misses two of the plan's
+  acceptance figures, listed in signoff/pending: the cut at 160 um through
+  the slot region is crossed by 55.1% of its free vertical tracks (limit
+  50%, r26 48.7%), with the added nets spread over many groups rather than
+  one bus, and the global route had 23 routing cells of overflow. Both
+  routes ended with no violation. The worst clock slew at a register pin
+  at TT is 59.9 ps against sign-off's 60 ps, and 7 tree pins read over
+  the plan's 90 ps at SS, the worst (94.8 ps) at the clock pin of the
+  AXI master's `b_id[3]` register.
+- r28 was built in one build folder over three sessions from the stage
+  hashes (synthesis to power grid as run r27, the rest from the scan
+  stage on). Commits after 7b41857 change the bench, docs, run records
+  and signoff/pending, and no file that the layout stages read. A single
+  clean `make signoff` rebuild has not been run.
 - The large-page target is missed: 6.07 x 12 = 72.8 against 64 in
   `large_pages` (row in signoff/pending). 4 KB pages of a domain in 16 or
   more 2 MB blocks, or of another domain with the same domain hash, set
@@ -163,7 +165,7 @@ Open:
   The reverse direction (a table-address walk through entries that a data
   walk cached) is not built, because such a walk happens only on a
   first-level miss, where the rule does not apply.
-- The ECO stage's route of the whole block moved one path from +9.8 ps to
+- On r26 the ECO stage's route of the whole block moved one path from +9.8 ps to
   -19.3 ps, which the Vt swap stage took back to +14.3 ps. That move was
   not traced to a net. A scratch session with only the SS views loaded
   read the same path at +8.9 ps; that difference was not looked into either.
